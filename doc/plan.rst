@@ -1,0 +1,137 @@
+Kulmbach-ACU specification
+==========================
+
+The ACU is a flat hard macro, top module ``acu``, with one clock ``clk`` at 1.0 GHz. It cancels the
+ambient light of a pulsed-IR camera: each lit subframe has the previous unlit subframe subtracted from
+it, after motion compensation by 8x8-block vectors, quarter-pixel interpolation and scaling by the
+exposure ratio. A running offset is removed per lane, saturated pixels are repaired from their
+neighbours, and the result goes to the ISP with per-pixel flags and a status packet. The ports and
+everything seen at them are in the interface document, and the arithmetic in its section Arithmetic.
+
+One instance serves three 1920x1200 cameras whose illuminators fire in staggered slots, so each
+subframe of 2,304,000 pixels must pass in 1 ms. ``LANES`` = 4 lanes give 4 pixels a cycle.
+
+Units
+-----
+
+==================  =================================================================================
+unit                function
+==================  =================================================================================
+``acu_front``       lit input buffer, configuration parser, subframe pairing, row pacing, groups of ``LANES``
+``acu_strip``       DMA input buffer, header, vector and pixel writes, residency count
+``acu_fetch``       vector reads and decode, row-buffer reads, pick and window shift, taps per lane
+``acu_lane``        interpolation, smallest tap, scaling, residual, motion, offset tracker, clamp
+``acu_repair``      two line buffers, 3x3 window, mean of unsaturated neighbours
+``acu_out``         packing into beats, flag counts, status packet, output buffer, freeze
+``acu_sram_*``      macro wrappers with the hold register of the freeze
+``acu_clock_gate``  the kit's clock gate with its test enable on ``scan_en``
+``acu_reset_sync``  two-flop synchronizer of ``rst_n``
+==================  =================================================================================
+
+The data moves as groups of ``LANES`` pixels. A block of eight columns takes ``C = ceil(8/LANES)`` groups
+(2 at four lanes, 3 at three, with the last lane idle in the third group), and group ``p`` of block ``b``
+holds the columns ``8b + p*LANES + i`` for lane ``i``.
+
+Pipeline and freeze
+~~~~~~~~~~~~~~~~~~~
+
+Every register between the two input buffers and the output buffer is clocked through an
+``acu_clock_gate`` whose enable is ``~freeze``, so the whole pipeline moves or stops as one. A stage
+that holds no pixel carries a valid bit of 0 and moves on like any other, and there is no other
+flow control inside the block. Signals between units are registered in the sending unit and keep
+their meaning under the freeze, because both ends stop in the same cycles.
+
+``freeze`` is one register in ``acu_out``, near the east edge. It is cleared with the port registers,
+one edge before the regions enter reset, so every gated clock runs while the regions are in reset.
+
+The memory wrappers gate the macro's ``ce_in`` with ``~freeze`` and keep a one-cycle-delayed copy
+``freeze_q``. Their hold register loads the macro's read word in the first frozen cycle and drives
+``rd_data`` while ``freeze_q`` is set, because the macro drives X after a cycle without ``ce_in``. A
+read issued in the cycle before a freeze therefore returns its word in the first cycle after it.
+
+Reset
+~~~~~
+
+``acu_reset_sync`` gives ``rst_sync``, active high. The top registers it once per region (``rst_front``,
+``rst_strip``, ``rst_fetch``, ``rst_lane``, ``rst_repair``, ``rst_out``), and all resets are synchronous.
+The three port registers (``s_lit_tready``, ``s_dma_tready``, ``m_res_tvalid``) and ``freeze`` clear on
+``rst_early | rst``, where ``rst_early`` is ``rst_sync`` itself. They clear one edge before their region
+and are released one edge after it. Only control state is reset: valid bits, counters, state machines,
+tags, operands, the scoreboard, the trackers and the buffer pointers.
+
+Unit interfaces
+---------------
+
+These signals connect the units in ``acu``. Every output is a register of its unit unless marked
+combinational. Pulses last one unfrozen cycle.
+
+Front end and strip reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  ==========================================================================
+signal              from  meaning
+==================  ====  ==========================================================================
+``hdr_valid``       strip a header is held and its subframe has not started; ``hdr_tag`` is its tag
+``strip_free``      strip the previous subframe has issued all its reads (``lit_row_done`` counted up to
+                          its height), or there was none since reset
+``strip_error``     strip a DMA fault was seen in the strip's current subframe. Faults between subframes
+                          count toward the next, which takes them over at ``sf_start``
+``rows_loaded``     strip rows of the current subframe that are complete in the row buffers, with their
+                          vectors, 0 to ``sf_height``
+``sf_start``        front pulse: tags matched, the strip starts the subframe of height ``sf_height``
+``sf_drop_dma``     front pulse: the held DMA subframe is older, the strip discards it up to the next header
+``lit_row_done``    fetch pulse: a lit row has issued its last row-buffer read
+``status_sent``     out   pulse: the status packet of a subframe has entered the output buffer
+==================  ====  ==========================================================================
+
+The front end starts a subframe when it holds a valid configuration packet, ``hdr_valid`` and
+``strip_free`` are high, and no ``sf_start`` is outstanding. On equal tags it pulses ``sf_start``, and
+the strip clears ``rows_loaded``, ``hdr_valid`` and its count of lit rows. The strip writes unlit row
+``u`` into buffer ``u mod 7`` at word ``x/8`` once ``u < 7`` or ``u - 4`` lit rows have reported
+``lit_row_done``, and writes the vectors of block row ``k`` into bank ``k mod 2`` (word
+``128*(k mod 2) + j``, ``j`` from 0 to 119, two vectors a word, the lower column in bits 15:0).
+
+Operands
+~~~~~~~~
+
+``ops_*`` are loaded by the front end when it sends the row head of row 0 of a subframe, and hold until
+the row head of the next subframe's row 0, which the front end sends only after ``status_sent`` for
+this subframe. ``ops_error`` is ``{dropped, dma_error, lit_error}`` and is loaded when the last group of
+the subframe is sent, sampling ``strip_error``.
+
+Groups into the fetch
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ==========================================================================================
+signal            meaning
+================  ==========================================================================================
+``grp_row_head``  one cycle, ``ROW_GAP`` cycles or more before the row's first group, ``grp_row`` giving the row
+``grp_valid``     a group of lit pixels; ``grp_pixels`` lane ``i`` in bits ``12i+11:12i``
+``grp_lane_valid`` lanes that hold a pixel (all at four lanes)
+``grp_row``       lit row ``y``
+``grp_block``     block ``b``, 0 to 239
+``grp_phase``     group ``p`` in the block, 0 to ``C-1``
+``grp_side``      ``SIDE_FIRST`` on the subframe's first group, ``SIDE_ROW_END`` on a row's last group,
+                  ``SIDE_LAST_ROW`` on every group of row ``height-1``
+================  ==========================================================================================
+
+The front end sends the groups of one row back to back, one a cycle, and rows one after another with the
+row head and the gap between them. It sends the row head of row ``y`` only when ``rows_loaded`` exceeds
+``min(y+3, height-1)``.
+
+Taps into the lanes
+~~~~~~~~~~~~~~~~~~~
+
+``tap_*`` carry the same groups, in order, with fixed latency. For lane ``i``, ``tap_u00``, ``tap_u10``,
+``tap_u01`` and ``tap_u11`` are the four taps of its pixel, ``tap_lit`` is its lit pixel, and ``tap_fx``
+and ``tap_fy`` are the block's fractions. ``tap_side`` is ``grp_side`` delayed. ``acu_lane`` passes
+``in_side`` to ``out_side`` with its own latency, and ``out_flags`` is ``{clipped, saturated, motion}``.
+``SIDE_FIRST`` clears the lane's tracker before its pixel.
+
+Repaired groups into the output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``out_words`` of ``acu_repair`` carry lane ``i``'s result word (pixel in 11:0, flags in 15:12, as at the
+port) in bits ``16i+15:16i``. ``out_row_end`` marks a row's last group and ``out_last`` the subframe's
+last group. The repair unit delays its input by one row and flushes the last row by itself, so it sends
+every row of a subframe, the last one included, without further input.

@@ -1,0 +1,47 @@
+kind = "block"
+kit = "asap7"
+cells = 94000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "s_lit_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "s_dma_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.450]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x128 = 4.0
+fakeram7_256x32 = 1.5
+
+[[goal]]
+figure = "bench_gpix_per_s"
+min = 2.3
