@@ -101,7 +101,9 @@ Result stream
 -------------
 
 For each subframe the ACU sends ``height`` result rows and then a status packet. Result rows keep the
-order of the lit rows.
+order of the lit rows. After every reset, and before any result row, the ACU sends one status packet
+with the ``reset`` bit set, ``rows`` 0, ``tag`` 0 and all counts 0, so that an ISP which saw a subframe
+cut short by the reset knows where the next one begins.
 
 A result row has 480 beats with ``m_res_tuser`` at 0, and ``m_res_tlast`` is 1 on beat 479. Word ``k``
 (bits ``16k+15:16k``) of beat ``j`` is column ``4j + k``:
@@ -125,10 +127,13 @@ beat  bits    field                meaning
 0     23:0    ``motion_count``     pixels with the motion flag
 0     47:24   ``saturated_count``  pixels with the saturated flag
 0     55:48   ``tag``              the subframe's tag
-0     56      ``lit_error``        a format fault on the lit stream
-0     57      ``dma_error``        a format fault on the DMA stream
-0     58      ``dropped``          a subframe was dropped by the pairing rule
-0     63:59   zero
+0     56      ``lit_error``        a format fault within the lit subframe
+0     57      ``dma_error``        a format fault within the DMA subframe
+0     58      ``dropped``          a subframe was dropped by the pairing rule before this one
+0     59      ``lit_gap``          lit beats were discarded between the previous subframe and this one
+0     60      ``dma_gap``          DMA beats were discarded between the previous subframe and this one
+0     61      ``reset``            the packet follows a reset and closes no subframe
+0     63:62   zero
 1     23:0    ``repaired_count``   pixels with the repaired flag
 1     47:24   ``clipped_count``    pixels with the clipped flag
 1     58:48   ``rows``             the subframe's height
@@ -195,7 +200,8 @@ issued its reads. Then the tags are compared, modulo 256, with ``d = (lit tag - 
 =========  =====================================================================================
 
 A discarded subframe gives no result rows and no status packet. The ``dropped`` bit is set in the status
-packet of the next subframe that starts. After any number of lost, late or extra subframes on either side, the next
+packet of the next subframe that starts. Beats discarded by this rule are not faults and set no other
+bit. After any number of lost, late or extra subframes on either side, the next
 pair with equal tags is processed normally.
 
 Lit row ``y`` is processed once unlit row ``min(y+3, height-1)`` and the vectors of block row ``y/8``
@@ -205,25 +211,31 @@ buffer. The DMA side loads rows ahead of the lit side as far as the row buffers 
 Stream faults
 -------------
 
-A fault sets ``lit_error`` or ``dma_error`` and never stops the block. The lit subframe runs from its
-configuration packet to beat 479 of its last row, and the DMA subframe from its header to beat 239 of its
-last row. A fault seen within a subframe is reported in that subframe's status packet. A fault seen between
-two subframes is reported in the status packet of the next subframe that starts. The pixel values of a
-subframe whose status has ``lit_error`` or ``dma_error`` are not specified. Its beat structure is: exactly
-``height`` rows and the status packet.
+A fault sets a status bit and never stops the block. The lit subframe runs from its configuration packet
+to beat 479 of its last row, and the DMA subframe from its header to beat 239 of its last row. A fault
+within a subframe sets ``lit_error`` or ``dma_error`` in that subframe's status packet, and the pixel
+values of such a subframe are not specified. Its beat structure is still exactly ``height`` rows and the
+status packet. Beats discarded outside a subframe, including a malformed configuration packet and the
+rest of a subframe cut off by a reset, set ``lit_gap`` or ``dma_gap`` in the status packet of the next
+subframe that starts, and leave its pixels intact. A discard that continues up to ``tlast`` includes the
+beat with ``tlast``.
 
 ====================================================  ========================================================
 fault                                                 response
 ====================================================  ========================================================
 lit row ends early (``tlast`` before beat 479)        the row is completed with pixels of value 0
-lit row too long (no ``tlast`` on beat 479)           beat 479 ends the row, later beats are discarded up to ``tlast`` or a ``tuser`` beat
+lit row too long (no ``tlast`` on beat 479)           beat 479 ends the row and sets ``lit_error``. Later beats are discarded up to
+                                                      ``tlast`` or a ``tuser`` beat, and after the last row they lie outside the
+                                                      subframe
 configuration beat within the rows of a subframe      the remaining rows are completed with 0, then the packet starts the next subframe
-configuration packet not two beats, or ``height``     the packet is discarded
-outside 1 to 1200
+configuration packet not two beats, or ``height``     the packet is discarded. A pixel beat before its ``tlast``
+outside 1 to 1200                                     ends the packet and is then discarded too
 pixel beat where a configuration packet is expected   discarded
 DMA row or vector group ends early                    the remaining words of that row or group are not written
-DMA row or vector group too long                      the last beat ends it, later beats are discarded up to ``tlast`` or a header
-header within the rows of a subframe                  the remaining rows are taken as loaded, then the header starts the next subframe
+DMA row or vector group too long                      its last beat ends it and sets ``dma_error``. Later beats are discarded up to
+                                                      ``tlast`` or a header, and after the last row they lie outside the subframe
+header within the rows of a subframe                  the remaining rows are taken as loaded, then the header starts the next subframe.
+                                                      The ``tlast`` of a header is not checked
 ``tuser[0]`` that disagrees with the expected beat    the beat is taken as the expected kind
 beat other than a header where a header is expected   discarded
 ====================================================  ========================================================
@@ -231,9 +243,9 @@ beat other than a header where a header is expected   discarded
 Stall
 -----
 
-``m_res_tready`` is registered at the port, and that register drives the freeze. The freeze is set at the
-edge where ``m_res_tready`` is sampled low while the output buffer holds a beat or a beat enters it, and it
-stops every pipeline register, offset tracker and memory read of the block at the following edge. The
+The freeze is a register fed from the ``m_res_tready`` pin through one gate of qualification. It is set at
+the edge where ``m_res_tready`` is sampled low while the output buffer holds a beat or a beat enters it,
+and it stops every pipeline register, offset tracker and memory read of the block at the following edge. The
 output buffer holds four beats and is never frozen. It pops on ``m_res_tready`` itself, so the ISP sees
 ordinary AXI4-Stream behaviour: every beat is sent once and in order, under any pattern of
 ``m_res_tready``, including an ISP that waits for ``m_res_tvalid`` before it raises ``m_res_tready``.
@@ -242,13 +254,13 @@ ordinary AXI4-Stream behaviour: every beat is sent once and in order, under any 
 edge   event, for a stall that starts with ``m_res_tready`` low before edge ``t``
 =====  ===================================================================================
 t      no beat leaves. The pipeline's last stage may push one beat. The freeze is set
-t+1    the pipeline does not advance, and neither do the pipelines behind ``s_lit_*`` and ``s_dma_*``
-t+2    and later, the input buffers take at most two more beats each, then ``s_lit_tready`` and ``s_dma_tready`` fall
+t+1    the pipeline does not advance, and neither do the front end and the strip reader, whose row-buffer and vector writes wait too
+t+2    and later, the input buffers fill up, then ``s_lit_tready`` and ``s_dma_tready`` fall
 =====  ===================================================================================
 
-The freeze clears at the edge after ``m_res_tready`` is sampled high, and the pipeline moves again one
-edge later. At most one beat enters the output buffer after the first refused beat, so it never holds
-more than two. The input buffers hold two beats each.
+The freeze clears at the edge that samples ``m_res_tready`` high, and the pipeline moves again at the
+next edge. At most one beat enters the output buffer after the first refused beat, so it never holds
+more than two. The lit input buffer holds four beats and the DMA input buffer two.
 
 Memories seen from the ports
 ----------------------------
@@ -261,8 +273,9 @@ resource                            outcome
 ==================================  ============================================================================
 vector store, read against write    the fetch reads first and the strip reader's write waits one cycle. They never
                                     address one bank in one cycle, so their order is free
-row buffer, write against read      unlit row ``u`` is written only after lit row ``u-5`` has issued its last read,
-                                    so the buffer being written is never read
+row buffer, write against read      unlit rows 0 to 6 of a subframe are written once the previous subframe has issued
+                                    its last read, and row ``u`` from 7 on once lit row ``u-5`` has, so the buffer
+                                    being written is never read
 line buffer, read then write        in each pair of cycles the word is read first and then written at the same
                                     address, so the read returns the older row
 output buffer, push against pop     both may happen at one edge, and the popped beat is the older one
@@ -271,10 +284,11 @@ output buffer, push against pop     both may happen at one edge, and the popped 
 Reset
 -----
 
-``rst_n`` is synchronized on both edges by two flip-flops, so no output changes except at a rising edge
-of ``clk``. The registers that drive ``s_lit_tready``, ``s_dma_tready`` and ``m_res_tvalid`` clear at the
+Both the fall and the rise of ``rst_n`` pass through a synchronizer of two flip-flops on the rising edge
+of ``clk``, so no output changes except at a rising edge of ``clk``. The registers that drive ``s_lit_tready``, ``s_dma_tready`` and ``m_res_tvalid`` clear at the
 first edge after the synchronizer shows the reset, and the logic behind them enters reset one edge later.
-On release the logic leaves reset first and the port registers one edge after it. A transfer can
+On release the port registers and the logic take their first free edge together, so a transfer completes
+at the earliest one edge after the logic has left reset. A transfer can
 therefore complete only into logic that is not in reset, and a beat taken just before the logic enters
 reset is lost with the rest of its subframe.
 
@@ -293,17 +307,22 @@ first. The minimum reset is ``rst_n`` low across 4 rising edges, and a shorter p
 taken. After ``rst_n`` rises, ``s_lit_tready`` and ``s_dma_tready`` rise within 6 edges, and a beat
 offered in the first cycle after the reset waits for them.
 
-A reset ends every subframe in progress. Beats already sent on ``m_res_*`` stay sent, and the rest of that
-subframe, with its status packet, is never sent. After the reset the lit side expects a configuration
-packet and the DMA side a header, the offset trackers start at 0 with the next subframe, and the status
-bits start clear.
+A reset ends every subframe in progress. ``m_res_tvalid`` falls without a transfer, which AXI4-Stream
+allows only at a reset. Beats already sent on ``m_res_*`` stay sent, and the rest of that subframe, with
+its status packet, is never sent. The first packet after the reset is the status packet with the
+``reset`` bit. The lit side then expects a configuration packet and the DMA side a header, the offset
+trackers start at 0 with the next subframe, and the status bits start clear. A header that was accepted
+and held for pairing is lost with the reset, so the pairing rule drops its lit subframe, sets ``dropped``
+in the next subframe that starts, and recovers at the next pair.
 
 Throughput
 ----------
 
-At 1.0 GHz and ``LANES`` = 4 the block takes one lit beat and sends one result beat per cycle within a row.
-A full-height subframe takes about 577,600 cycles: 1200 rows of 480 beats, the prefill of the first rows
-(960 pixel beats and 120 vector words, about 1,080 cycles), and the final row of repair (480 cycles).
-That is 0.58 ms for the 1 ms slot, 3.99 Gpix/s within rows and about 4.0 Gpix/s peak against the
-required 2.3 Gpix/s. The DMA side needs 240 beats a row and 30 beats every eight rows, about 52% of its
-cycles.
+At 1.0 GHz and ``LANES`` = 4 the block takes one lit beat and sends one result beat per cycle within a
+row. Each row also takes a row head and a gap of ``ROW_GAP`` = 4 cycles, so a row takes 485 cycles and a
+full-height subframe about 583,100 cycles: 1200 rows of 485 cycles and the prefill of the first rows (960
+pixel beats and 120 vector words, about 1,080 cycles). The final row of repair overlaps the next
+subframe's prefill. That is 0.58 ms for the 1 ms slot, 3.95 Gpix/s over a subframe and 4.0 Gpix/s within
+a row, against the required 2.3 Gpix/s. The DMA side needs 240 beats a row and 30 beats every eight
+rows, which is 51% of its beats and about 54% of its cycles, since the four vector words of a beat are
+written one a cycle behind the fetch's reads.

@@ -74,8 +74,10 @@ signal              from  meaning
 ``hdr_valid``       strip a header is held and its subframe has not started; ``hdr_tag`` is its tag
 ``strip_free``      strip the previous subframe has issued all its reads (``lit_row_done`` counted up to
                           its height), or there was none since reset
-``strip_error``     strip a DMA fault was seen in the strip's current subframe. Faults between subframes
-                          count toward the next, which takes them over at ``sf_start``
+``strip_error``     strip a DMA fault was seen within the strip's current subframe
+``strip_gap``       strip DMA beats were discarded (other than by ``sf_drop_dma``) since the strip's current
+                          subframe ended, or since reset; the count restarts at ``sf_start``, and the
+                          value just before it belongs to the subframe that starts
 ``rows_loaded``     strip rows of the current subframe that are complete in the row buffers, with their
                           vectors, 0 to ``sf_height``
 ``sf_start``        front pulse: tags matched, the strip starts the subframe of height ``sf_height``
@@ -85,8 +87,10 @@ signal              from  meaning
 ==================  ====  ==========================================================================
 
 The front end starts a subframe when it holds a valid configuration packet, ``hdr_valid`` and
-``strip_free`` are high, and no ``sf_start`` is outstanding. On equal tags it pulses ``sf_start``, and
-the strip clears ``rows_loaded``, ``hdr_valid`` and its count of lit rows. The strip writes unlit row
+``strip_free`` are high, and no ``sf_start`` or ``sf_drop_dma`` is outstanding. A pulse of either is
+outstanding until the front end sees ``hdr_valid`` low. On ``sf_start`` the strip clears ``rows_loaded``,
+``hdr_valid`` and its count of lit rows at one edge, and on ``sf_drop_dma`` it clears ``hdr_valid`` and
+discards up to the next header. The front end reads ``rows_loaded`` only when nothing is outstanding. The strip writes unlit row
 ``u`` into buffer ``u mod 7`` at word ``x/8`` once ``u < 7`` or ``u - 4`` lit rows have reported
 ``lit_row_done``, and writes the vectors of block row ``k`` into bank ``k mod 2`` (word
 ``128*(k mod 2) + j``, ``j`` from 0 to 119, two vectors a word, the lower column in bits 15:0).
@@ -96,8 +100,11 @@ Operands
 
 ``ops_*`` are loaded by the front end when it sends the row head of row 0 of a subframe, and hold until
 the row head of the next subframe's row 0, which the front end sends only after ``status_sent`` for
-this subframe. ``ops_error`` is ``{dropped, dma_error, lit_error}`` and is loaded when the last group of
-the subframe is sent, sampling ``strip_error``.
+this subframe. After reset the front end counts the status packet of the reset as in flight, so row 0
+of the first subframe also waits for its ``status_sent``. ``ops_error`` is ``{dma_gap, lit_gap, dropped, dma_error, lit_error}``, the status bits 60 to 56. The
+three bits that belong before the subframe are loaded with row 0, ``dma_gap`` from ``strip_gap`` as it
+was at ``sf_start``, and the two fault bits when the last group of the subframe is sent, sampling
+``strip_error``.
 
 Groups into the fetch
 ~~~~~~~~~~~~~~~~~~~~~
@@ -111,13 +118,17 @@ signal            meaning
 ``grp_row``       lit row ``y``
 ``grp_block``     block ``b``, 0 to 239
 ``grp_phase``     group ``p`` in the block, 0 to ``C-1``
-``grp_side``      ``SIDE_FIRST`` on the subframe's first group, ``SIDE_ROW_END`` on a row's last group,
-                  ``SIDE_LAST_ROW`` on every group of row ``height-1``
+``grp_side``      three independent flag bits: ``SIDE_FIRST`` on the subframe's first group,
+                  ``SIDE_ROW_END`` on a row's last group, ``SIDE_LAST_ROW`` on every group of row ``height-1``
 ================  ==========================================================================================
 
-The front end sends the groups of one row back to back, one a cycle, and rows one after another with the
-row head and the gap between them. It sends the row head of row ``y`` only when ``rows_loaded`` exceeds
-``min(y+3, height-1)``.
+The front end sends the ``C`` groups of a block back to back, one a cycle, and starts a block only when
+all of its lit pixels are in its input buffer of four beats. Between blocks, and between the row head and
+the first block, any number of empty cycles may occur, because ``s_lit_tvalid`` may fall at any beat.
+Every unit behind the front end therefore steps on valid groups, not on cycles, at block granularity:
+the vector reads, the two row-buffer reads of a block and the registered first word, the line-buffer
+read and write of a block, and the trackers. The front end sends the row head of row ``y`` only when
+``rows_loaded`` exceeds ``min(y+3, height-1)``.
 
 Taps into the lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -130,6 +141,9 @@ and ``tap_fy`` are the block's fractions. ``tap_side`` is ``grp_side`` delayed. 
 
 Repaired groups into the output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``acu_out`` sends the status packet of the reset (``reset`` bit set, ``rows`` 0) after every reset,
+before anything else, and pulses ``status_sent`` for it as for any other.
 
 ``out_words`` of ``acu_repair`` carry lane ``i``'s result word (pixel in 11:0, flags in 15:12, as at the
 port) in bits ``16i+15:16i``. ``out_row_end`` marks a row's last group and ``out_last`` the subframe's
