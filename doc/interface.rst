@@ -224,16 +224,17 @@ beat with ``tlast``.
 fault                                                 response
 ====================================================  ========================================================
 lit row ends early (``tlast`` before beat 479)        the row is completed with pixels of value 0
-lit row too long (no ``tlast`` on beat 479)           beat 479 ends the row and sets ``lit_error``. Later beats are discarded up to
-                                                      ``tlast`` or a ``tuser`` beat, and after the last row they lie outside the
-                                                      subframe
+lit row too long (no ``tlast`` on beat 479)           beat 479 ends the row. Later beats are discarded up to ``tlast`` or a
+                                                      ``tuser`` beat. Within the subframe the discard sets ``lit_error``, and after
+                                                      the last row it lies outside the subframe
 configuration beat within the rows of a subframe      the remaining rows are completed with 0, then the packet starts the next subframe
 configuration packet not two beats, or ``height``     the packet is discarded. A pixel beat before its ``tlast``
 outside 1 to 1200                                     ends the packet and is then discarded too
 pixel beat where a configuration packet is expected   discarded
 DMA row or vector group ends early                    the remaining words of that row or group are not written
-DMA row or vector group too long                      its last beat ends it and sets ``dma_error``. Later beats are discarded up to
-                                                      ``tlast`` or a header, and after the last row they lie outside the subframe
+DMA row or vector group too long                      its last beat ends it. Later beats are discarded up to ``tlast`` or a header.
+                                                      Within the subframe the discard sets ``dma_error``, and after the last row it
+                                                      lies outside the subframe
 header within the rows of a subframe                  the remaining rows are taken as loaded, then the header starts the next subframe.
                                                       The ``tlast`` of a header is not checked
 ``tuser[0]`` that disagrees with the expected beat    the beat is taken as the expected kind
@@ -276,8 +277,8 @@ vector store, read against write    the fetch reads first and the strip reader's
 row buffer, write against read      unlit rows 0 to 6 of a subframe are written once the previous subframe has issued
                                     its last read, and row ``u`` from 7 on once lit row ``u-5`` has, so the buffer
                                     being written is never read
-line buffer, read then write        in each pair of cycles the word is read first and then written at the same
-                                    address, so the read returns the older row
+line buffer, read then write        in each block the word is read in the first cycle and written at the same
+                                    address in the last, so the read returns the older row
 output buffer, push against pop     both may happen at one edge, and the popped beat is the older one
 ==================================  ============================================================================
 

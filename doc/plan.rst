@@ -128,7 +128,9 @@ the first block, any number of empty cycles may occur, because ``s_lit_tvalid`` 
 Every unit behind the front end therefore steps on valid groups, not on cycles, at block granularity:
 the vector reads, the two row-buffer reads of a block and the registered first word, the line-buffer
 read and write of a block, and the trackers. The front end sends the row head of row ``y`` only when
-``rows_loaded`` exceeds ``min(y+3, height-1)``.
+``rows_loaded`` exceeds ``min(y+3, height-1)``, and never before the previous row's last group, so that
+consecutive rows are at least ``ROW_GAP + 1`` cycles apart. The repair unit needs three of them for its
+end-of-row slots.
 
 Taps into the lanes
 ~~~~~~~~~~~~~~~~~~~

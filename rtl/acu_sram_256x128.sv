@@ -1,0 +1,51 @@
+module acu_sram_256x128 (
+  input  logic         clk,
+  input  logic         freeze,
+  input  logic         scan_en,
+  input  logic         rd_en,
+  input  logic [7:0]   rd_addr,
+  output logic [127:0] rd_data,
+  input  logic         wr_en,
+  input  logic [7:0]   wr_addr,
+  input  logic [127:0] wr_data
+);
+
+  logic         freeze_q;
+  logic         hold_clk;
+  logic [127:0] macro_data;
+  logic [127:0] hold_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   ((rd_en | wr_en) & ~freeze),
+    .we_in   (wr_en),
+    .addr_in (wr_en ? wr_addr : rd_addr),
+    .wd_in   (wr_data),
+    .rd_out  (macro_data)
+  );
+
+  always_ff @(posedge clk) begin
+    freeze_q <= freeze;
+  end
+
+  // the macro drives X after a cycle without ce_in, so the word read before a freeze is held
+  // from the second frozen cycle through the first cycle after it
+  acu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (freeze & ~freeze_q),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= macro_data;
+  end
+
+  assign rd_data = freeze_q ? hold_data : macro_data;
+
+  // one port a cycle
+  always_ff @(posedge clk) begin
+    assert (!(rd_en && wr_en)) else $error("read and write on one macro in one cycle");
+  end
+
+endmodule
