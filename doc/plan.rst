@@ -47,7 +47,9 @@ one edge before the regions enter reset, so every gated clock runs while the reg
 The memory wrappers gate the macro's ``ce_in`` with ``~freeze`` and keep a one-cycle-delayed copy
 ``freeze_q``. Their hold register loads the macro's read word in the first frozen cycle and drives
 ``rd_data`` while ``freeze_q`` is set, because the macro drives X after a cycle without ``ce_in``. A
-read issued in the cycle before a freeze therefore returns its word in the first cycle after it.
+read issued in the cycle before a freeze therefore returns its word in the first cycle after it. The
+wrappers' ``rst`` input (``rst_fetch`` for the row buffers and the vector store, ``rst_repair`` for the
+line buffers) serves only their assertion.
 
 Reset
 ~~~~~

@@ -210,6 +210,7 @@ module acu #(
   // row buffers, one unlit row each
   acu_sram_256x128 u_rowbuf_0 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[0]),
@@ -222,6 +223,7 @@ module acu #(
 
   acu_sram_256x128 u_rowbuf_1 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[1]),
@@ -234,6 +236,7 @@ module acu #(
 
   acu_sram_256x128 u_rowbuf_2 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[2]),
@@ -246,6 +249,7 @@ module acu #(
 
   acu_sram_256x128 u_rowbuf_3 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[3]),
@@ -258,6 +262,7 @@ module acu #(
 
   acu_sram_256x128 u_rowbuf_4 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[4]),
@@ -270,6 +275,7 @@ module acu #(
 
   acu_sram_256x128 u_rowbuf_5 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[5]),
@@ -282,6 +288,7 @@ module acu #(
 
   acu_sram_256x128 u_rowbuf_6 (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (rb_rd_en[6]),
@@ -294,6 +301,7 @@ module acu #(
 
   acu_sram_256x32 u_vecstore (
     .clk     (clk),
+    .rst     (rst_fetch),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (vs_rd_en),
@@ -387,6 +395,7 @@ module acu #(
   // line buffers of cancelled rows
   acu_sram_256x128 u_linebuf_0 (
     .clk     (clk),
+    .rst     (rst_repair),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (lb_rd_en[0]),
@@ -399,6 +408,7 @@ module acu #(
 
   acu_sram_256x128 u_linebuf_1 (
     .clk     (clk),
+    .rst     (rst_repair),
     .freeze  (freeze),
     .scan_en (scan_en),
     .rd_en   (lb_rd_en[1]),

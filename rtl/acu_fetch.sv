@@ -512,21 +512,40 @@ module acu_fetch
     end
   end
 
+  // assertion enable
+  // The initial block acts in simulation only. Nothing is judged before the first reset, and the
+  // checks resume in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+    check_armed <= reset_seen & ~rst;
+  end
+
+  assign check_enable = check_armed & ~rst;
+
   always_ff @(posedge row_clk) begin
     for (int j = 0; j < 7; j++) begin
-      if (!rst && rb_rd_en[j]) begin
+      if (check_enable && rb_rd_en[j]) begin
         assert (written[j] && written_row[j] <= newest_row)
           else $error("row buffer %0d read at lit row %0d holds no row up to %0d", j, row, newest_row);
       end
     end
-    if (!rst && issue_valid && issue_phase != LAST_PHASE) begin
+    if (check_enable && issue_valid && issue_phase != LAST_PHASE) begin
       assert (grp_valid && grp_phase == issue_phase + 2'd1)
         else $error("groups of a block are not back to back");
     end
-    if (!rst && grp_row_head) begin
+    if (check_enable && grp_row_head) begin
       assert (!grp_valid) else $error("row head together with a group");
     end
-    if (!rst && row_start != 4'd0) begin
+    if (check_enable && row_start != 4'd0) begin
       assert (!grp_valid && !grp_row_head)
         else $error("group or row head within the gap after a row head");
     end
@@ -556,7 +575,7 @@ module acu_fetch
   };
 
   always_ff @(posedge clk) begin
-    if (freeze_seen) begin
+    if (check_enable && freeze_seen) begin
       assert (stage_state === stage_state_before) else $error("fetch register changed while frozen");
     end
     freeze_seen <= freeze;

@@ -460,6 +460,25 @@ module acu_front
     end
   end
 
+  // assertion enable
+  // The initial block acts in simulation only. Nothing is judged before the first reset, and the
+  // checks resume in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst_early | rst;
+    check_armed <= reset_seen & ~rst_early & ~rst;
+  end
+
+  assign check_enable = check_armed & ~rst_early & ~rst;
+
   // nothing moves while frozen
   localparam int STATE_BITS = 363 + 13 * LANES;
 
@@ -478,7 +497,7 @@ module acu_front
   };
 
   always_ff @(posedge clk) begin
-    if (freeze_seen) begin
+    if (check_enable && freeze_seen) begin
       assert (stage_state === stage_state_before) else $error("front register changed while frozen");
     end
     freeze_seen <= freeze;

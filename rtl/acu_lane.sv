@@ -270,38 +270,67 @@ module acu_lane
     out_flags <= {below_zero | above_full, p6_saturated, p6_motion};
   end
 
-  // nothing moves while frozen
+  // assertion enable
+  // The initial block acts in simulation only. Nothing is judged before the first reset, and the
+  // checks resume in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    assert ($past(freeze) !== 1'b1
-            || {p1_valid, p1_side, p1_fy, p1_top, p1_bottom, p1_min_top, p1_min_bottom, p1_lit,
-                p1_saturated, p1_lit_plus_low, p1_lit_minus_high,
-                p2_valid, p2_side, p2_interp, p2_smallest, p2_lit, p2_saturated, p2_lit_plus_low,
-                p2_lit_minus_high}
-               === $past({p1_valid, p1_side, p1_fy, p1_top, p1_bottom, p1_min_top, p1_min_bottom, p1_lit,
-                          p1_saturated, p1_lit_plus_low, p1_lit_minus_high,
-                          p2_valid, p2_side, p2_interp, p2_smallest, p2_lit, p2_saturated, p2_lit_plus_low,
-                          p2_lit_minus_high}))
-    else $error("lane interpolation stages changed while frozen");
+    reset_seen <= reset_seen | rst;
+    check_armed <= reset_seen & ~rst;
+  end
 
-    assert ($past(freeze) !== 1'b1
-            || {p3_valid, p3_side, p3_interp_high, p3_interp_low, p3_smallest_high, p3_smallest_low,
-                p3_lit, p3_saturated, p3_lit_plus_low, p3_lit_minus_high,
-                p4_valid, p4_side, p4_scaled, p4_smallest_scaled, p4_lit, p4_saturated,
-                p4_lit_plus_low, p4_lit_minus_high}
-               === $past({p3_valid, p3_side, p3_interp_high, p3_interp_low, p3_smallest_high,
-                          p3_smallest_low, p3_lit, p3_saturated, p3_lit_plus_low, p3_lit_minus_high,
-                          p4_valid, p4_side, p4_scaled, p4_smallest_scaled, p4_lit, p4_saturated,
-                          p4_lit_plus_low, p4_lit_minus_high}))
-    else $error("lane scaling stages changed while frozen");
+  assign check_enable = check_armed & ~rst;
 
-    assert ($past(freeze) !== 1'b1
-            || {p5_valid, p5_side, p5_residual, p5_motion, p5_update, p5_saturated, offset,
-                p6_valid, p6_side, p6_residual, p6_correction, p6_motion, p6_saturated,
-                out_valid, out_side, out_pixel, out_flags}
-               === $past({p5_valid, p5_side, p5_residual, p5_motion, p5_update, p5_saturated, offset,
-                          p6_valid, p6_side, p6_residual, p6_correction, p6_motion, p6_saturated,
-                          out_valid, out_side, out_pixel, out_flags}))
-    else $error("lane residual stages or tracker changed while frozen");
+  // nothing moves while frozen
+  localparam int INTERP_BITS = 164;
+  localparam int SCALE_BITS = 198;
+  localparam int RESIDUAL_BITS = 97;
+
+  logic                     freeze_seen;
+  logic [INTERP_BITS-1:0]   interp_state;
+  logic [INTERP_BITS-1:0]   interp_state_before;
+  logic [SCALE_BITS-1:0]    scale_state;
+  logic [SCALE_BITS-1:0]    scale_state_before;
+  logic [RESIDUAL_BITS-1:0] residual_state;
+  logic [RESIDUAL_BITS-1:0] residual_state_before;
+
+  assign interp_state = {
+    p1_valid, p1_side, p1_fy, p1_top, p1_bottom, p1_min_top, p1_min_bottom, p1_lit,
+    p1_saturated, p1_lit_plus_low, p1_lit_minus_high,
+    p2_valid, p2_side, p2_interp, p2_smallest, p2_lit, p2_saturated, p2_lit_plus_low, p2_lit_minus_high
+  };
+
+  assign scale_state = {
+    p3_valid, p3_side, p3_interp_high, p3_interp_low, p3_smallest_high, p3_smallest_low,
+    p3_lit, p3_saturated, p3_lit_plus_low, p3_lit_minus_high,
+    p4_valid, p4_side, p4_scaled, p4_smallest_scaled, p4_lit, p4_saturated, p4_lit_plus_low, p4_lit_minus_high
+  };
+
+  assign residual_state = {
+    p5_valid, p5_side, p5_residual, p5_motion, p5_update, p5_saturated, offset,
+    p6_valid, p6_side, p6_residual, p6_correction, p6_motion, p6_saturated,
+    out_valid, out_side, out_pixel, out_flags
+  };
+
+  always_ff @(posedge clk) begin
+    if (check_enable && freeze_seen) begin
+      assert (interp_state === interp_state_before) else $error("lane interpolation stages changed while frozen");
+      assert (scale_state === scale_state_before) else $error("lane scaling stages changed while frozen");
+      assert (residual_state === residual_state_before)
+      else $error("lane residual stages or tracker changed while frozen");
+    end
+    freeze_seen <= freeze;
+    interp_state_before <= interp_state;
+    scale_state_before <= scale_state;
+    residual_state_before <= residual_state;
   end
 
 endmodule

@@ -51,6 +51,25 @@ module acu_out
     .gclk        (count_clk)
   );
 
+  // assertion enable
+  // The initial block acts in simulation only. Nothing is judged before the first reset, and the
+  // checks resume in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst_early | rst;
+    check_armed <= reset_seen & ~rst_early & ~rst;
+  end
+
+  assign check_enable = check_armed & ~rst_early & ~rst;
+
   // groups into beats of four words
   logic        pack_valid;
   logic [63:0] pack_data;
@@ -101,16 +120,22 @@ module acu_out
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (check_enable) begin
         assert (!in_valid || (held_count == 2'd2) == (in_lane_valid == 3'b011))
         else $error("three-lane group out of step with its block");
       end
     end
 
     // nothing moves while frozen
+    logic        held_freeze_seen;
+    logic [49:0] held_before;
+
     always_ff @(posedge clk) begin
-      assert ($past(freeze) !== 1'b1 || {held_count, held} === $past({held_count, held}))
-      else $error("output packer changed while frozen");
+      if (check_enable && held_freeze_seen) begin
+        assert ({held_count, held} === held_before) else $error("output packer changed while frozen");
+      end
+      held_freeze_seen <= freeze;
+      held_before <= {held_count, held};
     end
   end
 
@@ -272,33 +297,47 @@ module acu_out
   assign m_res_tlast = entry_last[0];
 
   // buffer bounds, and a push against a pop takes the older beat out
+  logic        pop_before;
+  logic        push_before;
+  logic [2:0]  fill_before;
+  logic [65:0] second_beat_before;
+  logic [65:0] pushed_beat_before;
+
   always_ff @(posedge clk) begin
-    if (!rst_early && !rst) begin
+    if (check_enable) begin
       assert (!pop || fill != 3'd0) else $error("output buffer popped while empty");
       assert (fill_next <= 3'(DEPTH) && !(push && !pop && fill == 3'(DEPTH)))
       else $error("output buffer overflow");
-      assert ($past(pop) !== 1'b1 || $past(fill) < 3'd2
-              || {m_res_tdata, m_res_tuser, m_res_tlast}
-                 === $past({entry_data[1], entry_user[1], entry_last[1]}))
+      assert (!pop_before || fill_before < 3'd2 || {m_res_tdata, m_res_tuser, m_res_tlast} === second_beat_before)
       else $error("output buffer did not move its next older beat to the port");
-      assert ($past(pop) !== 1'b1 || $past(fill) != 3'd1 || $past(push) !== 1'b1
-              || {m_res_tdata, m_res_tuser, m_res_tlast} === $past({beat_data, beat_user, beat_last}))
+      assert (!pop_before || fill_before != 3'd1 || !push_before
+              || {m_res_tdata, m_res_tuser, m_res_tlast} === pushed_beat_before)
       else $error("output buffer did not move the pushed beat to the port after its last beat left");
       assert (!(in_valid && status_step != 2'd0)) else $error("result group arrived during the status packet");
     end
+    pop_before <= pop;
+    push_before <= push;
+    fill_before <= fill;
+    second_beat_before <= {entry_data[1], entry_user[1], entry_last[1]};
+    pushed_beat_before <= {beat_data, beat_user, beat_last};
   end
 
   // nothing moves while frozen
-  always_ff @(posedge clk) begin
-    assert ($past(freeze) !== 1'b1
-            || {beat_valid, beat_data, beat_user, beat_last, status_step, reset_status, status_sent}
-               === $past({beat_valid, beat_data, beat_user, beat_last, status_step, reset_status, status_sent}))
-    else $error("output stage changed while frozen");
+  logic        freeze_seen;
+  logic [70:0] stage_state_before;
+  logic [95:0] count_state_before;
 
-    assert ($past(freeze) !== 1'b1
-            || {motion_count, saturated_count, repaired_count, clipped_count}
-               === $past({motion_count, saturated_count, repaired_count, clipped_count}))
-    else $error("flag counts changed while frozen");
+  always_ff @(posedge clk) begin
+    if (check_enable && freeze_seen) begin
+      assert ({beat_valid, beat_data, beat_user, beat_last, status_step, reset_status, status_sent}
+              === stage_state_before)
+      else $error("output stage changed while frozen");
+      assert ({motion_count, saturated_count, repaired_count, clipped_count} === count_state_before)
+      else $error("flag counts changed while frozen");
+    end
+    freeze_seen <= freeze;
+    stage_state_before <= {beat_valid, beat_data, beat_user, beat_last, status_step, reset_status, status_sent};
+    count_state_before <= {motion_count, saturated_count, repaired_count, clipped_count};
   end
 
 endmodule

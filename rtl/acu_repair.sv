@@ -238,25 +238,6 @@ module acu_repair
   assign line_0 = lb_rd_data[127:0];
   assign line_1 = lb_rd_data[255:128];
 
-  always_ff @(posedge slot_clk) begin
-    if (read_arrive) begin
-      for (int j = 0; j < 8; j++) begin
-        if (read_swap) begin
-          above[j] <= {line_1[j][SATURATED], line_1[j][11:0]};
-          middle[j] <= line_0[j];
-        end else begin
-          above[j] <= {line_0[j][SATURATED], line_0[j][11:0]};
-          middle[j] <= line_1[j];
-        end
-      end
-    end
-    if (s1_valid && s1_real && s1_phase == LAST_PHASE) begin
-      for (int j = 0; j < 8; j++) begin
-        below[j] <= {assembly[j][SATURATED], assembly[j][11:0]};
-      end
-    end
-  end
-
   // column sums of the unsaturated pixels inside the subframe
   logic             load;
   logic             above_inside;
@@ -270,19 +251,34 @@ module acu_repair
   assign middle_inside = s2_out_enable;
   assign below_inside = s2_real;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      logic take_above;
-      logic take_middle;
-      logic take_below;
-      take_above = above_inside & ~above[j][12];
-      take_middle = middle_inside & ~middle[j][SATURATED];
-      take_below = below_inside & ~below[j][12];
-      column_sum[j] = (take_above ? 14'(above[j][11:0]) : 14'd0)
-                    + (take_middle ? 14'(middle[j][11:0]) : 14'd0)
-                    + (take_below ? 14'(below[j][11:0]) : 14'd0);
-      column_count[j] = 2'(take_above) + 2'(take_middle) + 2'(take_below);
+  // columns are generated, since some simulators reject a field select after a loop index
+  for (genvar j = 0; j < 8; j++) begin : g_column
+    logic take_above;
+    logic take_middle;
+    logic take_below;
+
+    always_ff @(posedge slot_clk) begin
+      if (read_arrive) begin
+        if (read_swap) begin
+          above[j] <= {line_1[j][SATURATED], line_1[j][11:0]};
+          middle[j] <= line_0[j];
+        end else begin
+          above[j] <= {line_0[j][SATURATED], line_0[j][11:0]};
+          middle[j] <= line_1[j];
+        end
+      end
+      if (s1_valid && s1_real && s1_phase == LAST_PHASE) begin
+        below[j] <= {assembly[j][SATURATED], assembly[j][11:0]};
+      end
     end
+
+    assign take_above = above_inside & ~above[j][12];
+    assign take_middle = middle_inside & ~middle[j][SATURATED];
+    assign take_below = below_inside & ~below[j][12];
+    assign column_sum[j] = (take_above ? 14'(above[j][11:0]) : 14'd0)
+                         + (take_middle ? 14'(middle[j][11:0]) : 14'd0)
+                         + (take_below ? 14'(below[j][11:0]) : 14'd0);
+    assign column_count[j] = 2'(take_above) + 2'(take_middle) + 2'(take_below);
   end
 
   // window of the block being output, the column before it and the block after it
@@ -310,9 +306,13 @@ module acu_repair
     if (rst) begin
       window_active <= 1'b0;
       window_phase <= '0;
+      next_out_enable <= 1'b0;
+      centre_out_enable <= 1'b0;
     end else if (load) begin
       window_active <= 1'b1;
       window_phase <= '0;
+      next_out_enable <= s2_out_enable;
+      centre_out_enable <= next_out_enable;
     end else if (window_active) begin
       window_active <= window_phase != LAST_PHASE;
       window_phase <= window_phase + 2'd1;
@@ -322,14 +322,12 @@ module acu_repair
       next_sum <= column_sum;
       next_count <= column_count;
       next_word <= middle;
-      next_out_enable <= s2_out_enable;
       next_last_block <= s2_last_block;
       next_last_row <= s2_last_row;
 
       centre_sum <= next_sum;
       centre_count <= next_count;
       centre_word <= next_word;
-      centre_out_enable <= next_out_enable;
       centre_last_block <= next_last_block;
       centre_last_row <= next_last_row;
 
@@ -420,12 +418,6 @@ module acu_repair
   logic [LANES-1:0][15:0] r2_word;
   logic [LANES-1:0][15:0] rounded;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      rounded[i] = r1_sum[i] + 16'(r1_count[i][3:1]);
-    end
-  end
-
   always_ff @(posedge divide_clk) begin
     if (rst) begin
       r2_valid <= 1'b0;
@@ -435,7 +427,13 @@ module acu_repair
     r2_lanes <= r1_lanes;
     r2_row_end <= r1_row_end;
     r2_last <= r1_last;
-    for (int i = 0; i < LANES; i++) begin
+    r2_word <= r1_word;
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_shift
+    assign rounded[i] = r1_sum[i] + 16'(r1_count[i][3:1]);
+
+    always_ff @(posedge divide_clk) begin
       case (r1_count[i])
         4'd2:    r2_dividend[i] <= 15'(rounded[i] >> 1);
         4'd4:    r2_dividend[i] <= 15'(rounded[i] >> 2);
@@ -452,7 +450,6 @@ module acu_repair
       endcase
       r2_repair[i] <= r1_word[i][SATURATED] & (r1_count[i] != 4'd0);
     end
-    r2_word <= r1_word;
   end
 
   // stage 3 of the mean
@@ -468,17 +465,6 @@ module acu_repair
   logic [LANES-1:0][15:0] r3_word;
   logic [LANES-1:0][17:0] reciprocal;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      case (r2_odd[i])
-        2'd1:    reciprocal[i] = 18'd43691;
-        2'd2:    reciprocal[i] = 18'd26215;
-        2'd3:    reciprocal[i] = 18'd18725;
-        default: reciprocal[i] = 18'd131072;
-      endcase
-    end
-  end
-
   always_ff @(posedge divide_clk) begin
     if (rst) begin
       r3_valid <= 1'b0;
@@ -488,22 +474,28 @@ module acu_repair
     r3_lanes <= r2_lanes;
     r3_row_end <= r2_row_end;
     r3_last <= r2_last;
-    for (int i = 0; i < LANES; i++) begin
-      r3_high[i] <= r2_dividend[i] * reciprocal[i][17:8];
-      r3_low[i] <= r2_dividend[i] * reciprocal[i][7:0];
-    end
     r3_repair <= r2_repair;
     r3_word <= r2_word;
   end
 
-  // stage 4 of the mean, quotient and result word
-  logic [LANES-1:0][14:0] quotient;
+  for (genvar i = 0; i < LANES; i++) begin : g_product
+    always_comb begin
+      case (r2_odd[i])
+        2'd1:    reciprocal[i] = 18'd43691;
+        2'd2:    reciprocal[i] = 18'd26215;
+        2'd3:    reciprocal[i] = 18'd18725;
+        default: reciprocal[i] = 18'd131072;
+      endcase
+    end
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      quotient[i] = 15'(({r3_high[i], 8'd0} + 33'(r3_low[i])) >> 17);
+    always_ff @(posedge divide_clk) begin
+      r3_high[i] <= r2_dividend[i] * reciprocal[i][17:8];
+      r3_low[i] <= r2_dividend[i] * reciprocal[i][7:0];
     end
   end
+
+  // stage 4 of the mean, quotient and result word
+  logic [LANES-1:0][14:0] quotient;
 
   always_ff @(posedge divide_clk) begin
     if (rst) begin
@@ -514,7 +506,12 @@ module acu_repair
     out_lane_valid <= r3_lanes;
     out_row_end <= r3_row_end;
     out_last <= r3_last;
-    for (int i = 0; i < LANES; i++) begin
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_result
+    assign quotient[i] = 15'(({r3_high[i], 8'd0} + 33'(r3_low[i])) >> 17);
+
+    always_ff @(posedge divide_clk) begin
       if (r3_repair[i]) begin
         out_words[i*16 +: 16] <= {r3_word[i][15], 1'b1, r3_word[i][13:12], quotient[i][11:0]};
       end else begin
@@ -522,6 +519,25 @@ module acu_repair
       end
     end
   end
+
+  // assertion enable
+  // The initial block acts in simulation only. Nothing is judged before the first reset, and the
+  // checks resume in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+    check_armed <= reset_seen & ~rst;
+  end
+
+  assign check_enable = check_armed & ~rst;
 
   // read before write at one address, and no other access between
   logic [1:0]      line_open;
@@ -543,7 +559,7 @@ module acu_repair
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && !freeze) begin
+    if (check_enable && !freeze) begin
       for (int k = 0; k < 2; k++) begin
         assert (!lb_wr_en[k] || (line_open[k] && line_read_address[k] == lb_addr[k*8 +: 8]))
         else $error("line buffer %0d written at %0d without a read of that word just before", k, lb_addr[k*8 +: 8]);
@@ -553,52 +569,62 @@ module acu_repair
 
   // the row gap leaves room for the end slots, and a block is out before the next one loads
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!(group_valid && (end_left != 2'd0 || flushing)))
       else $error("lane group arrived during the end of a row or the flush of the last row");
       assert (!load || !window_active || window_phase == LAST_PHASE)
       else $error("repair window loaded before its block was out");
       for (int i = 0; i < LANES; i++) begin
-        assert (!(r3_valid && r3_lanes[i] && r3_repair[i]) || quotient[i][14:12] == 3'd0)
+        assert (!(r3_valid && r3_lanes[i] && r3_repair[i]) || quotient[i] < 15'd4096)
         else $error("repaired mean above 4095 in lane %0d", i);
       end
     end
   end
 
   // nothing moves while frozen
+  localparam int SLOT_BITS = 511;
+  localparam int WINDOW_BITS = 537;
+  localparam int DIVIDE_BITS = 12 + 155 * LANES;
+
+  logic                   freeze_seen;
+  logic [SLOT_BITS-1:0]   slot_state;
+  logic [SLOT_BITS-1:0]   slot_state_before;
+  logic [WINDOW_BITS-1:0] window_state;
+  logic [WINDOW_BITS-1:0] window_state_before;
+  logic [DIVIDE_BITS-1:0] divide_state;
+  logic [DIVIDE_BITS-1:0] divide_state_before;
+
+  assign slot_state = {
+    block, phase, end_left, flushing, row_count, write_buffer,
+    s1_valid, s1_real, s1_end, s1_phase, s1_above, s1_out_enable, s1_last_block, s1_last_row,
+    s2_valid, s2_real, s2_end, s2_phase, s2_above, s2_out_enable, s2_last_block, s2_last_row,
+    read_enable, write_enable, line_address, read_swap, read_arrive, assembly,
+    above, middle, below
+  };
+
+  assign window_state = {
+    next_sum, next_count, next_word, next_out_enable, next_last_block, next_last_row,
+    centre_sum, centre_count, centre_word, centre_out_enable, centre_last_block, centre_last_row,
+    left_sum, left_count, window_active, window_phase
+  };
+
+  assign divide_state = {
+    r1_valid, r1_lanes, r1_row_end, r1_last, r1_sum, r1_count, r1_word,
+    r2_valid, r2_lanes, r2_row_end, r2_last, r2_dividend, r2_odd, r2_repair, r2_word,
+    r3_valid, r3_lanes, r3_row_end, r3_last, r3_high, r3_low, r3_repair, r3_word,
+    out_valid, out_lane_valid, out_words, out_row_end, out_last
+  };
+
   always_ff @(posedge clk) begin
-    assert ($past(freeze) !== 1'b1
-            || {block, phase, end_left, flushing, row_count, write_buffer,
-                s1_valid, s1_real, s1_end, s1_phase, s1_above, s1_out_enable, s1_last_block, s1_last_row,
-                s2_valid, s2_real, s2_end, s2_phase, s2_above, s2_out_enable, s2_last_block, s2_last_row,
-                read_enable, write_enable, line_address, read_swap, read_arrive, assembly,
-                above, middle, below}
-               === $past({block, phase, end_left, flushing, row_count, write_buffer,
-                          s1_valid, s1_real, s1_end, s1_phase, s1_above, s1_out_enable, s1_last_block,
-                          s1_last_row, s2_valid, s2_real, s2_end, s2_phase, s2_above, s2_out_enable,
-                          s2_last_block, s2_last_row, read_enable, write_enable, line_address, read_swap,
-                          read_arrive, assembly, above, middle, below}))
-    else $error("repair slot stages changed while frozen");
-
-    assert ($past(freeze) !== 1'b1
-            || {next_sum, next_count, next_word, next_out_enable, next_last_block, next_last_row,
-                centre_sum, centre_count, centre_word, centre_out_enable, centre_last_block, centre_last_row,
-                left_sum, left_count, window_active, window_phase}
-               === $past({next_sum, next_count, next_word, next_out_enable, next_last_block, next_last_row,
-                          centre_sum, centre_count, centre_word, centre_out_enable, centre_last_block,
-                          centre_last_row, left_sum, left_count, window_active, window_phase}))
-    else $error("repair window changed while frozen");
-
-    assert ($past(freeze) !== 1'b1
-            || {r1_valid, r1_lanes, r1_row_end, r1_last, r1_sum, r1_count, r1_word,
-                r2_valid, r2_lanes, r2_row_end, r2_last, r2_dividend, r2_odd, r2_repair, r2_word,
-                r3_valid, r3_lanes, r3_row_end, r3_last, r3_high, r3_low, r3_repair, r3_word,
-                out_valid, out_lane_valid, out_words, out_row_end, out_last}
-               === $past({r1_valid, r1_lanes, r1_row_end, r1_last, r1_sum, r1_count, r1_word,
-                          r2_valid, r2_lanes, r2_row_end, r2_last, r2_dividend, r2_odd, r2_repair, r2_word,
-                          r3_valid, r3_lanes, r3_row_end, r3_last, r3_high, r3_low, r3_repair, r3_word,
-                          out_valid, out_lane_valid, out_words, out_row_end, out_last}))
-    else $error("repair divide stages changed while frozen");
+    if (check_enable && freeze_seen) begin
+      assert (slot_state === slot_state_before) else $error("repair slot stages changed while frozen");
+      assert (window_state === window_state_before) else $error("repair window changed while frozen");
+      assert (divide_state === divide_state_before) else $error("repair divide stages changed while frozen");
+    end
+    freeze_seen <= freeze;
+    slot_state_before <= slot_state;
+    window_state_before <= window_state;
+    divide_state_before <= divide_state;
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module acu_sram_256x128 (
   input  logic         clk,
+  input  logic         rst,
   input  logic         freeze,
   input  logic         scan_en,
   input  logic         rd_en,
@@ -43,9 +44,30 @@ module acu_sram_256x128 (
 
   assign rd_data = freeze_q ? hold_data : macro_data;
 
+  // assertion enable
+  // rst feeds only this check, and the initial block acts in simulation only. Nothing is judged
+  // before the first reset, and the check resumes in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+    check_armed <= reset_seen & ~rst;
+  end
+
+  assign check_enable = check_armed & ~rst;
+
   // one port a cycle
   always_ff @(posedge clk) begin
-    assert (!(rd_en && wr_en)) else $error("read and write on one macro in one cycle");
+    if (check_enable) begin
+      assert (!(rd_en && wr_en)) else $error("read and write on one macro in one cycle");
+    end
   end
 
 endmodule

@@ -335,13 +335,32 @@ module acu_strip
     end
   end
 
+  // assertion enable
+  // The initial block acts in simulation only. Nothing is judged before the first reset, and the
+  // checks resume in the second cycle after every reset.
+  logic reset_seen;
+  logic check_armed;
+  logic check_enable;
+
+  initial begin
+    reset_seen = 1'b0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst_early | rst;
+    check_armed <= reset_seen & ~rst_early & ~rst;
+  end
+
+  assign check_enable = check_armed & ~rst_early & ~rst;
+
   // the lit side's reads against these writes
   logic lit_reading;
 
   assign lit_reading = lit_done < height;
 
   always_ff @(posedge unit_clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!(vs_wr_en && vs_rd_en)) else $error("vector write meets a vector read");
       if (vs_wr_en && lit_reading) begin
         assert (vector_block_row == lit_done[10:3] || vs_wr_addr[7] != lit_done[3])
@@ -368,7 +387,7 @@ module acu_strip
   };
 
   always_ff @(posedge clk) begin
-    if (freeze_seen) begin
+    if (check_enable && freeze_seen) begin
       assert (stage_state === stage_state_before) else $error("strip register changed while frozen");
     end
     freeze_seen <= freeze;

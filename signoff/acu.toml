@@ -19,3 +19,9 @@ sdc = ["constraints/acu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/acu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in and stitched by the flow after the floorplan; the RTL ties scan_out to 0 and reads scan_in nowhere"
