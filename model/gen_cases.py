@@ -24,12 +24,14 @@ class Scene:
     spots: int
     glints: int
     hot: int
+    bright_repairs: int = 0
 
 
 class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
+        self.patch_rng = random.Random(seed + 1)
         self.lit = []
         self.dma = []
         self.units = []
@@ -41,6 +43,7 @@ class Case:
 
     def subframe(self, ops, vectors, scene):
         lit, unlit = make_scene(self.rng, ops, vectors, scene)
+        bright_repairs(self.patch_rng, ops, unlit, vectors, lit, scene.bright_repairs)
         return m.encode_subframe(ops, lit, unlit, vectors, self.rng)
 
 
@@ -207,6 +210,34 @@ def make_scene(rng, ops, vectors, scene):
     return lit, unlit
 
 
+def bright_repairs(rng, ops, unlit, vectors, lit, count):
+    # Put a saturated pixel at every column offset of a block, even offsets in one row and odd ones
+    # two rows away, among unsaturated neighbours at least 2400 above the scaled unlit. Each column
+    # of neighbours then sums to 4096 or more, whatever the offset tracker holds.
+    placed = []
+    while len(placed) < count:
+        top = rng.randrange(1, ops.height - 3)
+        block = rng.randrange(1, m.BLOCKS - 1)
+        rows = range(top - 1, top + 4)
+        columns = range(8 * block - 1, 8 * block + 9)
+        if any(abs(top - y) < 7 and abs(block - b) < 3 for y, b in placed):
+            continue
+        margin = [(y, x) for y in range(top - 2, top + 5) for x in range(8 * block - 2, 8 * block + 10)]
+        if any(0 <= y < ops.height and lit[y][x] >= min(ops.sat_level, 4088) for y, x in margin):
+            continue
+        floors = {(y, x): predicted(ops, unlit, y, x, vectors[y // 8][x // 8]) + 2400
+                  for y in rows for x in columns}
+        if max(floors.values()) >= ops.sat_level:
+            continue
+
+        for (y, x), floor in floors.items():
+            lit[y][x] = rng.randint(floor, ops.sat_level - 1)
+        first, second = (top, top + 2) if rng.random() < 0.5 else (top + 2, top)
+        for p in range(8):
+            lit[first if p % 2 == 0 else second][8 * block + p] = rng.randint(ops.sat_level, m.PIXEL_MAX)
+        placed.append((top, block))
+
+
 def scene_for(ops, **settings):
     peak = min(m.PIXEL_MAX, 2200 * 4096 // ops.ratio)
     defaults = dict(peak=peak, signal=1500, bias=10, swing=50, noise=6, motion_blocks=12, spots=12,
@@ -222,10 +253,11 @@ def workload_case():
     first = m.Operands(height=48, ratio=0x0C00, tag=1, noise_low=100, noise_high=80, sat_level=4000)
     second = m.Operands(height=48, ratio=0x3800, tag=2, noise_low=90, noise_high=120, sat_level=4095)
     case.add(*case.subframe(first, smooth_vectors(case.rng, 48, 9, 5),
-                            scene_for(first, motion_blocks=60, spots=40, glints=12, hot=0)))
+                            scene_for(first, motion_blocks=60, spots=40, glints=12, hot=0,
+                                      bright_repairs=6)))
     case.add(*case.subframe(second, smooth_vectors(case.rng, 48, 14, 8),
                             scene_for(second, signal=1800, swing=60, motion_blocks=80, spots=40,
-                                      glints=16, hot=20)))
+                                      glints=16, hot=20, bright_repairs=6)))
     return case
 
 
@@ -233,7 +265,8 @@ def crop32_case():
     case = Case("crop32", 202)
     ops = m.Operands(height=32, ratio=0xFD00, tag=0x20, noise_low=150, noise_high=110, sat_level=3900)
     case.add(*case.subframe(ops, random_vectors(case.rng, 32, 0.1),
-                            scene_for(ops, noise=10, motion_blocks=40, spots=30, glints=10, hot=16)))
+                            scene_for(ops, noise=10, motion_blocks=40, spots=30, glints=10, hot=16,
+                                      bright_repairs=12)))
     return case
 
 
@@ -259,15 +292,17 @@ def heights_case():
 def malformed_case():
     case = Case("malformed", 505)
     rng = case.rng
+
+    def unit(index, height, ratio):
+        ops = m.Operands(height=height, ratio=ratio, tag=(250 + index) % 256, noise_low=110,
+                         noise_high=90 + 10 * index, sat_level=4000)
+        scene = scene_for(ops, glints=4)
+        return (ops, *case.subframe(ops, random_vectors(rng, height, 0.1), scene))
+
     sizes = [4, 4, 8, 4, 8, 6, 7, 9, 9, 3, 5, 8]
     ratios = [0x1000, 0x1800, 0x0E00, 0x2000, 0x1400, 0x1000, 0x2800, 0x1200, 0x3000, 0x0C00,
               0x2200, 0x1A00]
-    units = []
-    for i, (height, ratio) in enumerate(zip(sizes, ratios)):
-        ops = m.Operands(height=height, ratio=ratio, tag=(250 + i) % 256, noise_low=110,
-                         noise_high=90 + 10 * i, sat_level=4000)
-        scene = scene_for(ops, glints=4)
-        units.append((ops, *case.subframe(ops, random_vectors(rng, height, 0.1), scene)))
+    units = [unit(i, height, ratio) for i, (height, ratio) in enumerate(zip(sizes, ratios))]
     stale = []
     for tag in (0xF0, 0xF1):
         ops = m.Operands(height=2, ratio=0x1000, tag=tag, noise_low=110, noise_high=90, sat_level=4000)
@@ -314,13 +349,36 @@ def malformed_case():
 
     _, lit, dma = units[11]
     case.add(lit, m.with_header_marks(dma, 2, 0))
+
+    # rows too long just ahead of the last row, each followed by a clean subframe
+    ops, lit, dma = unit(12, 6, 0x1600)
+    case.add(m.end_row_late(lit, m.lit_row_start(ops.height - 2), 3, rng, 48), dma)
+    case.add(*unit(13, 3, 0x1000)[1:])
+
+    ops, lit, dma = unit(14, 6, 0x2400)
+    case.add(lit, m.end_row_late(dma, m.dma_row_start(ops.height - 2), 3, rng, 128))
+    case.add(*unit(15, 3, 0x0E00)[1:])
+
+    ops, lit, dma = unit(16, 3, 0x1C00)
+    case.add(m.end_row_late(lit, m.lit_row_start(ops.height - 2), 10, rng, 48), dma)
+    case.add(*unit(17, 2, 0x1000)[1:])
+
+    ops, lit, dma = unit(18, 3, 0x0C00)
+    case.add(lit, m.end_row_late(dma, m.dma_row_start(ops.height - 2), 8, rng, 128))
+    case.add(*unit(19, 2, 0x1800)[1:])
+
+    # the shortest tail after the last row
+    ops, lit, dma = unit(20, 4, 0x1400)
+    case.add(m.end_row_late(lit, m.lit_row_start(ops.height - 1), 3, rng, 48), dma)
+    case.add(*unit(21, 2, 0x2000)[1:])
     return case
 
 
 def stalls_case():
     case = Case("stalls", 606)
     ops = m.Operands(height=10, ratio=0x2400, tag=0x60, noise_low=100, noise_high=120, sat_level=4000)
-    case.add(*case.subframe(ops, random_vectors(case.rng, 10, 0.1), scene_for(ops, spots=16, glints=14)))
+    case.add(*case.subframe(ops, random_vectors(case.rng, 10, 0.1),
+                            scene_for(ops, spots=16, glints=14, bright_repairs=8)))
     return case
 
 

@@ -421,6 +421,8 @@ def faulty_pair(rng, fault):
         lit_a = m.end_row_late(lit_a, m.lit_row_start(4), 5, rng, 48)
     elif fault == "lit row without tlast":
         lit_a = m.end_row_late(lit_a, m.lit_row_start(4), 0, rng, 48)
+    elif fault == "lit late tlast on the second-to-last row":
+        lit_a = m.end_row_late(lit_a, m.lit_row_start(7), 3, rng, 48)
     elif fault == "lit late tlast on the last row":
         lit_a = m.end_row_late(lit_a, m.lit_row_start(8), 5, rng, 48)
     elif fault == "lit last row without tlast":
@@ -445,6 +447,8 @@ def faulty_pair(rng, fault):
         dma_a = m.end_row_early(dma_a, m.dma_group_start(1), 29)
     elif fault == "dma long row":
         dma_a = m.end_row_late(dma_a, m.dma_row_start(3), 9, rng, 128)
+    elif fault == "dma long second-to-last row":
+        dma_a = m.end_row_late(dma_a, m.dma_row_start(7), 3, rng, 128)
     elif fault == "dma long last row":
         dma_a = m.end_row_late(dma_a, m.dma_row_start(8), 9, rng, 128)
     elif fault == "dma last row without tlast":
@@ -481,6 +485,7 @@ def faulty_pair(rng, fault):
     ("lit early tlast on the last row", (1, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("lit late tlast", (1, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("lit row without tlast", (1, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
+    ("lit late tlast on the second-to-last row", (1, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("lit late tlast on the last row", (0, 0, 0, 0, 0), (0, 0, 0, 1, 0)),
     ("lit last row without tlast", (0, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("configuration beat in the rows", (1, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
@@ -499,6 +504,7 @@ def faulty_pair(rng, fault):
     ("dma short last row", (0, 1, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("dma short vector group", (0, 1, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("dma long row", (0, 1, 0, 0, 0), (0, 0, 0, 0, 0)),
+    ("dma long second-to-last row", (0, 1, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("dma long last row", (0, 0, 0, 0, 0), (0, 0, 0, 0, 1)),
     ("dma last row without tlast", (0, 0, 0, 0, 0), (0, 0, 0, 0, 0)),
     ("dma long vector group", (0, 1, 0, 0, 0), (0, 0, 0, 0, 0)),
@@ -554,10 +560,28 @@ def test_malformed_case_statuses(malformed):
         (3, (0, 0, 0, 1, 1)),
         (4, (0, 0, 1, 0, 0)),
         (5, (0, 0, 0, 0, 0)),
+        (6, (1, 0, 0, 0, 0)),
+        (7, (0, 0, 0, 0, 0)),
+        (8, (0, 1, 0, 0, 0)),
+        (9, (0, 0, 0, 0, 0)),
+        (10, (1, 0, 0, 0, 0)),
+        (11, (0, 0, 0, 0, 0)),
+        (12, (0, 1, 0, 0, 0)),
+        (13, (0, 0, 0, 0, 0)),
+        (14, (0, 0, 0, 0, 0)),
+        (15, (0, 0, 0, 1, 0)),
     ]
-    assert [r.height for r in records] == [4, 4, 8, 4, 8, 7, 9, 9, 3, 5, 8]
+    assert [r.height for r in records] == [4, 4, 8, 4, 8, 7, 9, 9, 3, 5, 8, 6, 3, 6, 3, 3, 2, 3, 2, 4, 2]
+    assert max(r.height for r in records if r.status.faulty) <= 8
+
+    # the clean subframes after the rows that ran long are compared in full
+    for record in records[11:]:
+        end = record.result_index + record.height * m.LIT_BEATS + 2
+        masks = {beat[3] for beat in results[record.result_index:end]}
+        assert masks == ({0, m.MASK_STATUS_FIELDS} if record.status.faulty else {EVERY_BIT})
+
     lines = gen_cases.index_lines(case, results, records)
-    assert int(lines[0], 16) == 12
+    assert int(lines[0], 16) == 22
     assert int(lines[3], 16) == 2
     assert int(lines[3 * 5 + 3], 16) == int(lines[3 * 6 + 3], 16) == records[5].result_index
     assert int(lines[-1], 16) == len(results)
@@ -606,13 +630,54 @@ def test_case_lines():
         "2" + "0" * 15 + "5" + "ffff" + "0" * 12)
 
 
-@pytest.mark.parametrize("build", [gen_cases.stalls_case, gen_cases.malformed_case])
+@pytest.mark.parametrize("build", [gen_cases.crop32_case, gen_cases.stalls_case,
+                                   gen_cases.malformed_case])
 def test_case_files_are_current(build):
     case = build()
     files, _, _ = gen_cases.case_files(case)
     for suffix, lines in files.items():
         path = gen_cases.CASE_DIR / f"{case.name}.{suffix}"
         assert path.read_text().splitlines() == lines, f"{path} differs from model/gen_cases.py"
+
+
+def result_subframes(path):
+    subframes = []
+    words = []
+    for line in path.read_text().splitlines():
+        if line.startswith("//"):
+            continue
+        if int(line[0], 16) & 2:
+            if words:
+                subframes.append([words[y:y + m.COLUMNS] for y in range(0, len(words), m.COLUMNS)])
+                words = []
+            continue
+        data = int(line[1:17], 16)
+        words += [(data >> (16 * k)) & 0xFFFF for k in range(4)]
+    return subframes
+
+
+def repairs_past_4095(words):
+    height = len(words)
+    found = {p: set() for p in range(8)}
+    for y in range(1, height - 1):
+        for x in range(1, m.COLUMNS - 1):
+            if not words[y][x] >> 13 & 1:
+                continue
+            sums = []
+            for nx in (x - 1, x, x + 1):
+                column = [words[ny][nx] for ny in (y - 1, y, y + 1) if (ny, nx) != (y, x)]
+                sums.append(sum(w & 0xFFF for w in column if not w >> 13 & 1))
+            if min(sums) >= 4096 and words[y][x] >> 14 & 1:
+                found[x % 8].add((y // 8, x // 8))
+    return found
+
+
+@pytest.mark.parametrize("name", ["crop32", "stalls", "workload"])
+def test_repair_sees_column_sums_past_4095(name):
+    for words in result_subframes(gen_cases.CASE_DIR / f"{name}.res"):
+        found = repairs_past_4095(words)
+        assert all(len(blocks) >= 4 for blocks in found.values()), {
+            p: len(blocks) for p, blocks in found.items()}
 
 
 @pytest.mark.parametrize("build", gen_cases.CASES)
