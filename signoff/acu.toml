@@ -2,7 +2,7 @@ include = "signoff/acu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/acu/base/1_synth.v"
+synth = "build/flow/results/asap7/acu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/acu/base/6_final.odb"
 gds = "build/flow/results/asap7/acu/base/6_final.gds"
 
@@ -25,3 +25,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in and stitched by the flow after the floorplan; the RTL ties scan_out to 0 and reads scan_in nowhere"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "rst_n is asynchronous at the pin and passes only through the two flops of acu_reset_sync, both edges synchronized"
+
+# the chains shift at 100 MHz; their ports take the same share of the period as the streams' ports in func
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+# the streams keep their func budgets in shift, where they are idle
+[[timing.port]]
+name = "s_lit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "s_dma_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,27 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+CORES ?= 8
+
+.PHONY: test model-test cases bench function lanes3
+
+# what CI runs
+test: model-test function ci-place
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# function checks of the sign-off command on the sources
+function:
+	signoff run signoff/acu.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+bench:
+	signoff run signoff/acu.toml -j $(CORES) --only lock,design,bench --out build/signoff-bench
+
+# model-matched runs of the top at three lanes
+lanes3:
+	sim/lanes3.sh
+
+include flow/flow.mk

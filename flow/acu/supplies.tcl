@@ -1,0 +1,2 @@
+# supply pins and grid
+acu_check_supplies
