@@ -38,8 +38,9 @@ port                    dir   width  side   function
 ``scan_out``            out   8      south  scan chain outputs
 ======================  ====  =====  =====  ==================================================
 
-Every output comes straight from a register, and every input except ``rst_n`` and ``scan_en`` goes
-straight to a register. The RTL drives ``scan_out`` at 0. The chains are stitched in the layout, and in
+Every output comes straight from a register. Every stream input goes to the input buffer or the port
+register of its stream, where ``s_dma_tvalid``, ``s_lit_tvalid`` and ``m_res_tready`` pass through the
+few gates of the buffer's write or pop enable. The RTL drives ``scan_out`` at 0. The chains are stitched in the layout, and in
 ``func`` the block does not read ``scan_in``.
 
 Lit stream

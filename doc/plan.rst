@@ -153,3 +153,99 @@ before anything else, and pulses ``status_sent`` for it as for any other.
 port) in bits ``16i+15:16i``. ``out_row_end`` marks a row's last group and ``out_last`` the subframe's
 last group. The repair unit delays its input by one row and flushes the last row by itself, so it sends
 every row of a subframe, the last one included, without further input.
+
+Sizes and margins
+-----------------
+
+==========================  =========================================================================
+item                        derivation
+==========================  =========================================================================
+lanes                       ``LANES`` = 4 gives 4 pixels a cycle and 48,319 cells in the trial synthesis,
+                            nearer the planned 47,000 than three lanes (42,607)
+cycles per row              480 groups, the row head and ``ROW_GAP`` = 4, so 485
+cycles per subframe         1200 rows of 485 cycles and a prefill of about 1,080 cycles, about 583,100
+                            (0.58 ms of the 1 ms slot, 3.95 Gpix/s)
+lit input buffer            a block starts with both of its beats present, and ``s_lit_tready`` is
+                            registered, so one beat may still arrive after the buffer reports full.
+                            Four beats keep one beat a cycle flowing
+DMA input buffer            two beats, one a cycle, with a registered ``s_dma_tready``
+output buffer               four beats. The freeze stops the last stage one edge after ``m_res_tready``
+                            is sampled low, so at most one beat enters after a refused beat and the
+                            occupancy never exceeds two (the bench and an RTL assertion check it)
+reset length                two synchronizer stages, one edge to the port registers and one to the
+                            regions. Four edges low reach the regions even when the first sample goes
+                            metastable
+freeze net                  one register to 34 clock gates (24 in the units, 10 in the wrappers) and the
+                            ten macros' ``ce_in``, with the full cycle less the gates' earlier clock
+==========================  =========================================================================
+
+Pipeline depth
+~~~~~~~~~~~~~~
+
+================  ============================================================================
+unit              stages
+================  ============================================================================
+``acu_front``     input buffer, then one group register
+``acu_fetch``     vector read and decode one block ahead, two row-buffer reads, the read-data
+                  cycle (pick, edge columns, window shift), then the taps register
+``acu_lane``      seven: horizontal and vertical interpolation with the smallest tap, the two
+                  halves of the ratio multiplies, residual and motion with the tracker, offset
+                  correction, clamp
+``acu_repair``    one row of delay through the line buffers, two slot stages, the window, and
+                  four stages of the mean
+``acu_out``       packer, last stage, output buffer
+================  ============================================================================
+
+Floorplan
+---------
+
+The core is 244.944 x 153.09 um (1.600:1) inside a 2.16 um margin, so the die is 249.264 x 157.41 um.
+At the floorplan, after the scan-flop swap, the standard cells (about 6,725 um2), the taps and the
+macros (12,991 um2) fill 53.0% of it. The core is shorter than two fakerams (84 um each), so every macro
+takes its own stretch of the width, and all of them stand upright (R0 or MY). A turned SRAM is not
+manufacturable in a FinFET process, whatever its abstract allows.
+
+=====================  ======  ====================  ==================================================
+macro                  orient  x, y (um)             placement
+=====================  ======  ====================  ==================================================
+``u_vecstore``         MY      2.16, 113.23          north-west corner, under the DMA pins
+``u_rowbuf_0``         R0      24.56, 71.23          shares a 14.04 um pin channel with the vector store
+``u_rowbuf_1, _2``     MY, R0  41.28, 72.04 (x)      a pair facing one 14.04 um channel
+``u_rowbuf_3, _4``     MY, R0  88.76, 119.52 (x)     a pair facing one channel
+``u_rowbuf_5, _6``     MY, R0  136.24, 167.00 (x)    a pair facing one channel
+``u_linebuf_0, _1``    MY, R0  199.62, 230.38 (x)    south-east corner, flush south and east, facing
+                                                     one channel, beside the repair logic
+=====================  ======  ====================  ==================================================
+
+The row buffers stand flush with the north edge (y 71.23 to 155.23), back to back between the channels,
+so that the DMA bus reaches their write pins from above and their read pins face the fetch and lane
+logic below them. The data flows west to east under the band: the front end near the lit pins on the
+west edge, the fetch under the row buffers, the lanes across the middle, the repair unit beside the line
+buffers, and the output unit in the north-east corner above them, next to the result pins on the east
+edge. Every macro keeps a halo of 2.16 um, and channels narrower than 14 um are blocked for placement,
+since their rows would get no taps.
+
+Pins: ``s_lit_*`` on the west edge below the vector store, ``s_dma_*`` on the north edge over the
+north-west corner, ``m_res_*`` on the east edge above the line buffers, and ``clk`` in the middle of
+the south edge with ``rst_n`` and the scan pins beside it. The grid runs the kit's M1 and M2 rails,
+M5 straps at a 3.24 um pitch (5.4 um gave 2.6% drop on VSS in the placed estimate), M6 straps and M7
+straps that are the block's supply pins, with the macros' M4 supply pins joined from M5. Signals stay on
+M2 to M7.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. The plan is a tree of LVT buffers with its trunk on M5
+to M7, the 34 clock gates at its second level, and the macros' clock pins hung on the register tree, so
+that the SRAMs are clocked with the flops around them and not ahead of them. The targets are an
+insertion delay of at most 350 ps and a skew of at most 80 ps at SS and FF, with 300 ps and 60 ps as the
+plan. The first tree built by the flow missed them (see the run records), and the tree is the next piece
+of work.
+
+Scan
+~~~~
+
+The flow swaps every DFFHQN for SDFHx1 after the floorplan and stitches eight chains of 862 to 863 flops
+by placement after global placement. SDFHx1 has only QN, so the chains invert. The two flops of
+``acu_reset_sync`` stay out of the chains. Every clock gate takes ``scan_en`` on its test pin, so the
+whole block shifts with ``scan_en`` at 1.
