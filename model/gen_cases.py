@@ -280,7 +280,8 @@ def vectors_case():
 def heights_case():
     case = Case("heights", 404)
     settings = [(1, 0x0800, 60, 60, 4095), (2, 0x1000, 100, 80, 3800), (3, 0x2000, 80, 120, 4000),
-                (5, 0x5A3C, 140, 100, 4095), (9, 0xB000, 160, 140, 3600), (24, 0xFFF0, 200, 120, 4090)]
+                (5, 0x5A3C, 140, 100, 4095), (9, 0xB000, 160, 140, 3600), (24, 0xFFF0, 200, 120, 4090),
+                (1, 0x1400, 90, 90, 4000)]
     for i, (height, ratio, low, high, sat) in enumerate(settings):
         ops = m.Operands(height=height, ratio=ratio, tag=0x40 + i, noise_low=low, noise_high=high,
                          sat_level=sat)

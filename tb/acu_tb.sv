@@ -252,6 +252,8 @@ module acu_tb;
       end
       "heights": begin
         case_name = "heights";
+        lit_flow = FLOW_BACK_TO_BACK;
+        dma_flow = FLOW_BACK_TO_BACK;
       end
       "reset": begin
         case_name = "reset";
