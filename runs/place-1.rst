@@ -58,3 +58,11 @@ Decisions
   estimate, near the 3% limit before the clock tree and its buffers. At 3.24 um the estimate read 2.28% at
   117 mW at the slow corner. These figures are estimates from the flow's own analysis, with the fakerams at
   their specified power, and the sign-off drop has not been run.
+
+Checks seen to fail
+-------------------
+
+Each of the flow's own checks was run once on a bad input while the flow was written. The floorplan
+check failed on orientation and halo with ``u_linebuf_1`` turned to R90 (exit 1). The flow's strict
+reading of the SDC stopped on a misspelt port (``get_ports s_lit_tvalidd matches nothing``), and its
+endpoint check failed with the ``scan_in`` delays removed.
