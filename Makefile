@@ -5,7 +5,7 @@ CORES ?= 8
 .PHONY: test model-test cases bench function lanes3
 
 # what CI runs
-test: model-test function ci-place
+test: model-test function ci-place xcheck scan-sim
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -25,3 +25,4 @@ lanes3:
 	sim/lanes3.sh
 
 include flow/flow.mk
+include checks/checks.mk

@@ -1,10 +1,14 @@
 include = "signoff/acu.limits.toml"
 design = "design.json"
 
+[vars]
+work = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/acu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/acu/base/6_final.odb"
-gds = "build/flow/results/asap7/acu/base/6_final.gds"
+synth = "$work/results/asap7/acu/base/1_2_yosys.v"
+odb = "$work/results/asap7/acu/base/$stage.odb"
+gds = "$work/results/asap7/acu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
