@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CORES ?= 8
 
-.PHONY: test model-test cases bench function lanes3
+.PHONY: test model-test cases bench function lanes3 signoff
 
 # what CI runs
 test: model-test function ci-place xcheck scan-sim
@@ -19,6 +19,14 @@ function:
 
 bench:
 	signoff run signoff/acu.toml -j $(CORES) --only lock,design,bench --out build/signoff-bench
+
+# the whole sign-off from a clean checkout to GDS, then the project's own checks on the final database;
+# it takes hours and runs outside CI
+FINAL_ODB = build/flow/results/asap7/acu/base/6_final.odb
+
+signoff: final
+	signoff run signoff/acu.toml -j $(CORES) --out build/signoff/acu
+	$(MAKE) checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB)
 
 # model-matched runs of the top at three lanes
 lanes3:

@@ -18,16 +18,33 @@ FLOW_SDC = constraints/acu_func.sdc constraints/acu_shift.sdc
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 FLOW_FLOORPLAN = flow/acu/setup.tcl flow/acu/floorplan.tcl flow/acu/macros.tcl flow/acu/pdn.tcl flow/acu/supplies.tcl
 FLOW_PLACE = flow/acu/pins.tcl flow/acu/stitch.tcl flow/acu/place.tcl
+FLOW_CTS = flow/acu/clock.tcl flow/acu/eco.tcl
+
+# clock.tcl builds the trunk and appends the branch nets to CTS_ARGS, so the tree builder makes only the
+# branches. Clock nets are routed on M5 to M7, which the tree's wire estimate assumes.
+FLOW_CLOCK_VARS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list BUFx12_ASAP7_75t_L' \
+	MIN_CLK_ROUTING_LAYER=M5
+# The kit's technology LEF has no antenna rules, and repair_antennas after global routing ran 10 minutes
+# without a line of output, so both antenna repairs are left out. The check after detailed routing stays.
+FLOW_ROUTE_VARS = $(FLOW_CLOCK_VARS) SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
-.PHONY: synth floorplan place check-floorplan ci-place FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan ci-place FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.odb
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_RESULTS)/6_final.gds
 
 # a stage reruns when the content of its inputs changes; the stamps change only then, whatever the dates
 $(FLOW_STAMPS)/synth: FORCE
@@ -39,6 +56,12 @@ $(FLOW_STAMPS)/floorplan: FORCE
 $(FLOW_STAMPS)/place: FORCE
 	@flow/stamp.sh $@ $(FLOW_PLACE) $(FLOW_LIB)
 
+$(FLOW_STAMPS)/cts: FORCE
+	@STAMP_VARS="$(FLOW_CLOCK_VARS)" flow/stamp.sh $@ $(FLOW_CTS) $(FLOW_LIB)
+
+$(FLOW_STAMPS)/route: FORCE
+	@STAMP_VARS="$(FLOW_ROUTE_VARS)" flow/stamp.sh $@ flow/acu/setup.tcl $(FLOW_LIB)
+
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -48,6 +71,22 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
 	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(ORFS) $(FLOW_CLOCK_VARS) do-cts
+
+# global routing is a stage of its own, so that congestion is judged before detailed routing starts
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(ORFS) $(FLOW_ROUTE_VARS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) $(FLOW_ROUTE_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) $(FLOW_ROUTE_VARS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) $(FLOW_ROUTE_VARS) do-gds
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl

@@ -1,5 +1,63 @@
-# The tree builder gives macros a tree of their own, which clocked SRAMs well ahead of the flops beside them.
-# Their clock pins are therefore taken off clk here and hung on the register tree once it is built.
-foreach inst [acu_macros] {
-  [$inst findITerm clk] disconnect
+set block [acu_block]
+set db [ord::get_db]
+
+# Registers and fakerams that clk reaches directly move behind a buffer, which takes the place of a clock
+# gate. Every register then hangs below the second level of the tree.
+set clock [acu_port_net clk]
+set free_sinks [acu_clock_sinks $clock]
+set free_net [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+foreach iterm $free_sinks {
+  $iterm disconnect
+  $iterm connect $free_net
 }
+set free_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clk_free]
+[$free_buffer findITerm A] connect $clock
+[$free_buffer findITerm Y] connect $free_net
+
+# A branch spread over the die gets a subtree with long leaf wires, 110 ps of skew within the row gate's
+# branch, and a dense one of several hundred registers gets a subtree a level deeper than the rest. Each gate,
+# and the free buffer, is therefore copied once for every 25 um square that holds at least 4 of its registers,
+# and again until no copy drives more than 96, and each copy stands in the middle of its own.
+set branches 0
+foreach driver [concat [acu_clock_gates] [list $free_buffer]] {
+  incr branches [acu_split_clock_driver $driver 25 4 96]
+}
+
+# The trunk is a root buffer in the middle of the core, a buffer in the middle of each quarter, and a
+# regional buffer for every 30 um square of second-level drivers. The tree builder's own trunk took five
+# levels of buffers to reach the gates (255 ps at SS), and a single star from the root needed repeaters.
+set inputs {}
+foreach driver [acu_clock_branch_drivers] {
+  lappend inputs [acu_clock_input $driver]
+}
+lassign [acu_core_box] core_lx core_ly core_ux core_uy
+set centre_x [acu_dbu_of [expr {($core_lx + $core_ux) / 2}]]
+set centre_y [acu_dbu_of [expr {($core_ly + $core_uy) / 2}]]
+set root [acu_clock_buffer BUFx24_ASAP7_75t_L clk_root $clock [list $centre_x $centre_y] {}]
+set trunk [acu_output_net $root]
+
+set regions {}
+foreach group [acu_clock_groups $inputs 30 1 1000] {
+  lassign $group x y pins
+  set region [acu_clock_buffer BUFx16f_ASAP7_75t_L clk_region_[llength $regions] $trunk [list $x $y] $pins]
+  lappend regions [$region findITerm A]
+}
+
+array set quarters {}
+foreach iterm $regions {
+  lassign [$iterm getAvgXY] found x y
+  lappend quarters([expr {$x < $centre_x}][expr {$y < $centre_y}]) $iterm
+}
+foreach quarter [array names quarters] {
+  acu_clock_buffer BUFx24_ASAP7_75t_L clk_quarter_$quarter $trunk [acu_centroid $quarters($quarter)] $quarters($quarter)
+}
+utl::info FLW 908 "clock trunk: [array size quarters] quarters, [llength $regions] regions, $branches branches, [llength $free_sinks] sinks behind clk_free"
+
+# The tree builder gets only the branch nets, and leaves the trunk as it stands. Its arguments are set here
+# because the names exist only now.
+set branch_nets {}
+foreach driver [acu_clock_branch_drivers] {
+  lappend branch_nets [[acu_output_net $driver] getName]
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [join $branch_nets " "]]]

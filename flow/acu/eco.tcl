@@ -1,17 +1,22 @@
-# fakeram clocks on the nearest leaf of the register tree
-foreach inst [acu_macros] {
-  set clock [$inst findITerm clk]
-  set leaf [acu_nearest_clock_leaf $clock]
-  $clock connect $leaf
-  utl::info FLW 907 "[$inst getName] clocked from [$leaf getName]"
-}
+# Balance the second-level branches against each other before any repair. The target is the 90th
+# percentile of their mean arrivals, and a second round catches the branches that the first one left a
+# step or more early.
+acu_balance_branches BUFx2_ASAP7_75t_L 22 0.9 1
+estimate_parasitics -placement
+acu_balance_branches BUFx2_ASAP7_75t_L 22 0.9 2
+detailed_placement
 
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(ACU_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_latency
 
-# timing repair with the tree in place
+# The fakeram inputs need 50 ps of hold at every corner, about five BUFx2 at FF for each of some 2,400 pins.
+# The platform bars the HB delay cells with every *xp* cell, so they are freed here for hold repair only.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose
