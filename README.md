@@ -9,8 +9,9 @@ must pass in 1 ms (2.3 Gpix/s).
 
 ![placed layout](runs/place.png)
 
-The block is **not signed off**. It has been taken through global and detailed placement, and routing,
-the clock tree and the full sign-off run are the next work (see Status).
+The block is **not signed off**. It has been placed, its clock tree meets the insertion and skew targets,
+and global routing has no overflow. Detailed routing, the GDS and the whole sign-off run are the next
+work (see Status).
 
 ## Targets and results
 
@@ -20,15 +21,15 @@ Figures name the run that made them (records in `runs/`) and its commit. Placeme
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup WNS +46.7 ps, TNS 0 after placement | place-1, e6acebb | met at placement, open until routed |
-| hold | met at FF | -14.9 ps before the tree; tree run failed its hold repair | place-1, cts-1 | open |
-| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload (2 x 48 rows); 3.95 Gpix/s for a full 1200-row subframe | bench test=workload, 644ba26 | met |
+| hold | met at FF | +15.0 ps after the tree and after global routing, in the flow's own repair with estimated parasitics | cts-2, ac15dd7 | met in the flow, open at sign-off |
+| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload (2 x 48 rows, prefill included); 3.95 Gpix/s computed for a full 1200-row subframe at 485 cycles a row | bench test=workload, 644ba26 | met |
 | lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,319 cells after synthesis, 47,017 placed | trial-synthesis, place-1 | met |
 | port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | in the SDC from the mean clock arrival; worst input path +46.7 ps | place-1, early sign-off | met at placement |
-| clock insertion and skew | at most 350 ps and 80 ps at SS and FF, per flop | 282 to 390 ps, 108 ps at SS on the first tree | cts-1 | open |
+| clock insertion and skew | at most 350 ps and 80 ps at SS and FF, per flop | 327.6 ps and 46.9 ps at SS, 215.2 ps and 41.3 ps at FF (`make clock-arrivals`, estimated parasitics) | cts-2, ac15dd7 | met before routing |
 | SLVT share | at most 25% of cells | 9.2% | place-1 | met at placement |
 | floorplan | 1.6:1, 53% at the start | 1.600:1, 52.99% after the scan swap | place-1 | met |
 | pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | place-1 | met |
-| routing layers | signals on M1 to M7 | not routed | | open |
+| routing layers | signals on M1 to M7 | global route on M2 to M7 with no overflow; detailed routing unfinished | cts-2, ac15dd7 | open |
 | static IR drop | at most 3% per rail | 2.28% (flow's own estimate after placement, fakerams at 4 and 1.5 mW) | place-1 | estimate only |
 | scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops; each shifts its pattern with the right inversion (`make scan-sim`) | place-1, 28485f2 | met on the placed netlist |
 | bench | self-checking, model-matched | 12 of 12 runs pass; coverage passes; mutants 27 of 30 and 16 of 20 | signoff function checks, 644ba26 | met |
@@ -42,8 +43,9 @@ The test command, which CI runs from a clean checkout, is
     make test
 
 It runs the model's tests, the sign-off command's function checks on the sources (`signoff run
-signoff/acu.toml --only lock,design,bench,mutants`) and the flow through global placement with the
-early sign-off checks and the floorplan check (`make ci-place`). Other targets:
+signoff/acu.toml --only lock,design,bench,coverage,mutants`), the flow through placement with the early
+sign-off checks and the floorplan check (`make ci-place`), the four-state reset check and the scan shift
+simulation. Other targets:
 
 | target | what it does |
 |---|---|
@@ -51,6 +53,10 @@ early sign-off checks and the floorplan check (`make ci-place`). Other targets:
 | `make cases` | regenerates tests/cases from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each stage reruns when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make cts`, `make grt`, `make route`, `make final` | the later stages, to the GDS |
+| `make checks` | the project's own checks: scan shift, four-state reset check, SLVT share, clock arrivals |
+| `make signoff` | the whole sign-off from a clean checkout, outside CI (hours) |
+| `make lanes3` | model-matched runs of the top built with three lanes |
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 counts), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD,
@@ -77,9 +83,14 @@ unit at full size, the self-checking bench with coverage and mutants, the trial 
 four lanes, the constraints of both modes, and the flow through placement on the designed floorplan,
 within 5% of the period at SS.
 
-Open: the clock tree (the first one missed the skew limit, and its hold repair stopped), routing, the
-GDS and the hand-off views, the full sign-off run, the gate-level runs, the scan shift simulation and
-the per-flop clock arrivals. `signoff/pending` lists each known miss with its figure. The block is flat,
+Also done, ahead of the first full pass: the clock tree (within the insertion and skew limits at both
+corners with estimated parasitics), global routing without overflow, the gate-level runs on the
+synthesized and placed netlists, the scan shift simulation through all eight chains, and the
+four-state check of the control outputs after reset.
+
+Open: detailed routing, the GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC), the whole
+sign-off run with its timing on extracted parasitics, and RTL freeze. `signoff/pending` lists each item
+that the whole run cannot pass yet, with its figure. The block is flat,
 so the flat timing across a hierarchy that the requirements ask of hierarchical designs does not apply.
 
 The locked limits plan 94,000 cells (`cells` in `signoff/acu.limits.toml`), twice the 47,000 that the
