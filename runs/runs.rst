@@ -13,13 +13,13 @@ trial-l3     643c828   synthesis   n/a        n/a        n/a             n/a    
 place-1      e6acebb   placement   +46.7      0          -14.9 (FF)      n/a       n/a    6,213 synth  floorplan and placement accepted
 cts-1        e6acebb   clock tree  n/a        n/a        -85,000 (FF)    n/a       n/a    n/a          tree missed skew, hold repair stopped
 gatesim-1    28485f2   placement   n/a        n/a        n/a             n/a       n/a    n/a          gatesim 24 of 24 on synth and placed netlists
-cts-2        ac15dd7   clock tree  +0.27      0          +15.0 (FF)      n/a       n/a    +2.1%        327.6 ps, skew 46.9 ps at SS; accepted
-grt-1        ac15dd7   global rt   +0.79      0          +15.0 (FF)      0         n/a    n/a          no overflow, 460,369 um of wire
-route-1      ac15dd7   detail rt   n/a        n/a        n/a             0         18,878 n/a          unfinished at the end of the session
+cts-2        ac15dd7   clock tree  +0.3       0          +14.6 (FF)      n/a       n/a    +2.1%        327.6 ps, skew 46.9 ps at SS; accepted
+grt-1        ac15dd7   global rt   -8.9       -8.9       +8.7 (FF)       0         n/a    +0.1%        no overflow; latest clock at SS 393.9 ps
+route-1      ac15dd7   detail rt   n/a        n/a        n/a             0         1,189  n/a          stopped in its 3rd iteration
 ===========  ========  ==========  =========  =========  ==============  ========  =====  ===========  =========================================
 
 Slack from cts-2 on is the flow's own after its repair, with estimated or global-route parasitics, and
-the area column gives the growth of the repair. The DRC column of route-1 is the router's count after
-its first iteration.
+the area column gives the growth of the repair. The DRC column of route-1 is the router's count when it
+was stopped.
 
 Records: ``trial-synthesis.rst``, ``place-1.rst``, ``cts-1.rst``, ``gatesim-place.rst``, ``cts-2.rst``.

@@ -9,8 +9,9 @@ must pass in 1 ms (2.3 Gpix/s).
 
 ![placed layout](runs/place.png)
 
-The block is **not signed off**. It has been placed, its clock tree meets the insertion and skew targets,
-and global routing has no overflow. Detailed routing, the GDS and the whole sign-off run are the next
+The block is **not signed off**. It has been placed and globally routed without overflow, and its clock
+tree meets the skew target, but after global routing the latest register is clocked 44 ps past the
+350 ps insertion limit at SS. Detailed routing, the GDS and the whole sign-off run are the next
 work (see Status).
 
 ## Targets and results
@@ -20,16 +21,16 @@ Figures name the run that made them (records in `runs/`) and its commit. Placeme
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup WNS +46.7 ps, TNS 0 after placement | place-1, e6acebb | met at placement, open until routed |
-| hold | met at FF | +15.0 ps after the tree and after global routing, in the flow's own repair with estimated parasitics | cts-2, ac15dd7 | met in the flow, open at sign-off |
+| clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup WNS +46.7 ps, TNS 0 after placement; -8.9 ps on one endpoint after global routing | place-1, grt-1 | open |
+| hold | met at FF | +14.6 ps after the tree, +8.7 ps after global routing (flow's own timing) | cts-2, grt-1, ac15dd7 | met in the flow, open at sign-off |
 | throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload (2 x 48 rows, prefill included); 3.95 Gpix/s computed for a full 1200-row subframe at 485 cycles a row | bench test=workload, 644ba26 | met |
 | lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,319 cells after synthesis, 47,017 placed | trial-synthesis, place-1 | met |
 | port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | in the SDC from the mean clock arrival; worst input path +46.7 ps | place-1, early sign-off | met at placement |
-| clock insertion and skew | at most 350 ps and 80 ps at SS and FF, per flop | 327.6 ps and 46.9 ps at SS, 215.2 ps and 41.3 ps at FF (`make clock-arrivals`, estimated parasitics) | cts-2, ac15dd7 | met before routing |
+| clock insertion and skew | at most 350 ps and 80 ps at SS and FF, per flop | after the tree 327.6 ps and 46.9 ps at SS, 215.2 ps and 41.3 ps at FF (`make clock-arrivals`); after global routing 393.9 ps and 52.0 ps at SS, 273.1 ps and 53.8 ps at FF | cts-2, grt-1, ac15dd7 | insertion at SS open |
 | SLVT share | at most 25% of cells | 9.2% | place-1 | met at placement |
 | floorplan | 1.6:1, 53% at the start | 1.600:1, 52.99% after the scan swap | place-1 | met |
 | pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | place-1 | met |
-| routing layers | signals on M1 to M7 | global route on M2 to M7 with no overflow; detailed routing unfinished | cts-2, ac15dd7 | open |
+| routing layers | signals on M1 to M7 | global route on M2 to M7 with no overflow; detailed routing stopped at 1,189 violations in its 3rd iteration | grt-1, route-1 | open |
 | static IR drop | at most 3% per rail | 2.28% (flow's own estimate after placement, fakerams at 4 and 1.5 mW) | place-1 | estimate only |
 | scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops; each shifts its pattern with the right inversion (`make scan-sim`) | place-1, 28485f2 | met on the placed netlist |
 | bench | self-checking, model-matched | 12 of 12 runs pass; coverage passes; mutants 27 of 30 and 16 of 20 | signoff function checks, 644ba26 | met |
@@ -83,8 +84,9 @@ unit at full size, the self-checking bench with coverage and mutants, the trial 
 four lanes, the constraints of both modes, and the flow through placement on the designed floorplan,
 within 5% of the period at SS.
 
-Also done, ahead of the first full pass: the clock tree (within the insertion and skew limits at both
-corners with estimated parasitics), global routing without overflow, the gate-level runs on the
+Also done, ahead of the first full pass: a clock tree of the project's own trunk and balanced branches
+(within both limits at the tree stage, past the insertion limit at SS after global routing), global
+routing without overflow, the gate-level runs on the
 synthesized and placed netlists, the scan shift simulation through all eight chains, and the
 four-state check of the control outputs after reset.
 
