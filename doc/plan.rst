@@ -175,8 +175,9 @@ output buffer               four beats. The freeze stops the last stage one edge
 reset length                two synchronizer stages, one edge to the port registers and one to the
                             regions. Four edges low reach the regions even when the first sample goes
                             metastable
-freeze net                  one register to 34 clock gates (24 in the units, 10 in the wrappers) and the
-                            ten macros' ``ce_in``, with the full cycle less the gates' earlier clock
+freeze net                  one register to the 34 clock gates of the RTL (24 in the units, 10 in the
+                            wrappers), 233 after the tree copies them by location, and the ten macros'
+                            ``ce_in``, with the full cycle less the gates' earlier clock
 ==========================  =========================================================================
 
 Pipeline depth
@@ -235,12 +236,20 @@ M2 to M7.
 Clocking
 --------
 
-``clk`` enters at the middle of the south edge. The plan is a tree of LVT buffers with its trunk on M5
-to M7, the 34 clock gates at its second level, and the macros' clock pins hung on the register tree, so
-that the SRAMs are clocked with the flops around them and not ahead of them. The targets are an
-insertion delay of at most 350 ps and a skew of at most 80 ps at SS and FF, with 300 ps and 60 ps as the
-plan. The first tree built by the flow missed them (see the run records), and the tree is the next piece
-of work.
+``clk`` enters at the middle of the south edge and runs to a BUFx24 root at the centre of the core. The
+flow builds the trunk itself: one BUFx24 for each quarter of the core, then one BUFx16f for each of the 34
+regions, one a clock gate. Below the regions every clock gate, and a BUFx8 that stands for the ungated
+registers and the fakerams, is copied once for every 25 um square that holds four or more of its
+registers, and split until no copy drives more than 96 sinks. That gives 263 second-level branches (233
+clock gates, all enabled by the freeze, and 30 buffers), which the tree builder completes with BUFx12
+leaves and no insertion-delay target. Delay buffers in front of the early branches then balance them
+against the 90th percentile of the branch arrivals. The fakerams hang on the register tree, so that an
+SRAM is clocked with the flops that launch its address and not after them.
+
+The targets are an insertion delay of at most 350 ps and a skew of at most 80 ps at SS and FF, with 300 ps
+and 60 ps as the plan. The tree met both with placement estimates, and after global routing it keeps the
+skew (52 ps) but its latest register at SS arrives at 394 ps. The quarter and regional nets, about
+90 x 60 um with 7 to 13 pins each, need repeaters or a wider rule on M6 and M7.
 
 Scan
 ~~~~
