@@ -2,6 +2,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CORES ?= 8
 
+# the flow scripts of the installed OpenROAD-flow-scripts, with its ASAP7 platform
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: test model-test cases bench function lanes3 signoff
 
 # what CI runs
