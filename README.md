@@ -33,7 +33,7 @@ Figures name the run that made them (records in `runs/`) and its commit. Placeme
 | routing layers | signals on M1 to M7 | global route on M2 to M7 with no overflow; detailed routing stopped at 1,189 violations in its 3rd iteration | grt-1, route-1 | open |
 | static IR drop | at most 3% per rail | 2.28% (flow's own estimate after placement, fakerams at 4 and 1.5 mW) | place-1 | estimate only |
 | scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops; each shifts its pattern with the right inversion (`make scan-sim`) | place-1, 28485f2 | met on the placed netlist |
-| bench | self-checking, model-matched | 12 of 12 runs pass; coverage passes; mutants 27 of 30 and 16 of 20 | signoff function checks, 644ba26 | met |
+| bench | self-checking, model-matched | 12 of 12 runs pass; lines 98.4% and branches 98.1% covered; mutants 28 of 30 and 18 of 20 caught | signoff function checks in CI, ac15dd7 | met |
 | gate-level crop run | 32-row crop under random back-pressure on the netlist | passes on the synthesized and the placed netlist, from three random starts and all ones (sign-off gatesim, 24 of 24) | gatesim-place, 28485f2 | met on the placed netlist, to repeat on the routed one |
 | sign-off | SIGNOFF PASS | not run beyond the function and early checks | | open |
 
