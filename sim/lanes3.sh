@@ -31,7 +31,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   > $work/build.log 2>&1
 
 status=0
-for run in "test=workload" "test=crop32 +seed=1" "test=vectors" "test=heights" "test=malformed" "test=stalls"; do
+for run in "test=workload" "test=crop32 +seed=1" "test=vectors" "test=heights" "test=malformed" "test=stalls" \
+    "test=reset,pairing +seed=1"; do
   log=$work/run.${run// /_}.log
   $work/obj/bench +$run +case_dir=$work/cases +period_ns=1 > "$log" 2>&1 || true
   if grep -q '^BENCH PASS' "$log" && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then

@@ -218,3 +218,53 @@ proc acu_nearest_clock_leaf {iterm} {
   }
   return $best
 }
+
+# The port buffers that buffer_ports inserts before global placement end up where the placer balances their
+# wires, up to 86 um inside the block (route-6). The top's driver then sees that wire as its load, which a
+# Liberty pin's one lumped capacitance cannot model. Each goes beside its pin, inside the core, and its net
+# to the port becomes dont_touch, so no later repair puts a cell on it. Each becomes MASTER: beside the pin,
+# a port buffer drives the wire that the top's driver drove before (16.9 fF behind s_dma_tvalid at global
+# route), and a BUFx2 there lost 17 ps of setup. The ports in OWN_BUFFERS are left to their own buffers.
+# Returns the number moved.
+proc acu_place_port_buffers {own_buffers master} {
+  set block [acu_block]
+  set port_master [[ord::get_db] findMaster $master]
+  if {$port_master eq "NULL"} {
+    error "no cell $master"
+  }
+  lassign [acu_core_box] core_lx core_ly core_ux core_uy
+  set moved 0
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $own_buffers} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {[llength $iterms] != 1 || ![string match BUF* [$master getName]]} {
+      lappend unbuffered "$name ([llength $iterms] cell pins)"
+      continue
+    }
+    $inst swapMaster $port_master
+    set master $port_master
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($pin_x - [$master getWidth] / 2, [acu_dbu_of $core_lx]), [acu_dbu_of $core_ux] - [$master getWidth])}]
+    set y [expr {min(max($pin_y - [$master getHeight] / 2, [acu_dbu_of $core_ly]), [acu_dbu_of $core_uy] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr moved
+  }
+  if {[llength $unbuffered] > 0} {
+    error "ports without a port buffer: [join $unbuffered {, }]"
+  }
+  if {$moved == 0} {
+    error "no port buffers found"
+  }
+  return $moved
+}
