@@ -5,25 +5,25 @@ The ACU is handed to chip integration as a flat hard macro, cell ``acu``, with o
 three AXI4-Stream ports and eight scan chains. The interface document specifies what is seen at the
 ports, and this page gives what the top level needs to place, power, clock and test the block.
 
-The block is signed off on its final layout (SIGNOFF PASS at signoff-4), and the acceptance of its
-views stays open, with 8 boundary checks of ``make accept`` beyond their bound (see Views_). Every figure
-on this page comes from a run of the final routed layout and stands in a table that names the run. The
-runs are these:
+The block is signed off on its final layout (SIGNOFF PASS at signoff-5, release 1.0), and the acceptance
+of its views stays open, with 2 boundary checks of ``make accept`` beyond their bound, both on
+``s_dma_tdata[3]`` (see Views_). Every figure on this page comes from a run of the final routed layout and
+stands in a table that names the run. The runs are these:
 
 =======================  =========================================================================
 run                      what it is
 =======================  =========================================================================
-route-6 with eco-2       the routed layout with its repair round (flow of commit 30420e8 with the
-                         slew margin of commit 2f82483), database
-                         ``build/flow/results/asap7/acu/eco/6_final.odb``, the database of every
-                         run below
-signoff-4                the whole sign-off run on that database, with its own extraction
-                         (``runs/signoff-4.rst``)
-views on eco-2           ``make views`` on that database, which writes the hand-off set, committed
-                         in ``views/`` at commit b4ee626
-clock-arrivals on eco-2  ``make clock-arrivals`` on that database and the SPEF of the views
-scan-sim on eco-2        ``make scan-sim`` on the final netlist of that database
-accept-3                 ``make accept`` on the views on eco-2 (``runs/accept-3.rst``)
+route-7 with eco-3       the routed layout with its repair round, built by ``make signoff`` from a
+                         clean checkout (commit 5d8fb3e, and again, equal, from commit b265f50),
+                         database ``build/flow/results/asap7/acu/eco/6_final.odb``, the database
+                         of every run below (``runs/route-7.rst``)
+signoff-5                the whole sign-off run on that database, with its own extraction, under
+                         ``--release`` (``runs/signoff-5.rst``)
+views on eco-3           ``make views`` on that database, which writes the hand-off set, committed
+                         in ``views/`` at commit b265f50
+clock-arrivals on eco-3  ``make clock-arrivals`` on that database and the SPEF of the views
+scan-sim on eco-3        ``make scan-sim`` on the final netlist of that database
+accept-4                 ``make accept`` on the views on eco-3 (``runs/accept-4.rst``)
 =======================  =========================================================================
 
 Outline and layers
@@ -56,7 +56,7 @@ The pin order within each edge is set by ``flow/acu/pins.tcl`` and frozen with t
 views`` writes it from the final database into ``acu_pins.csv`` in the hand-off folder: every signal
 port with its direction, edge, layer, centre along the edge and pin shape, in order of rising y on the
 west and east edges and of rising x on the north and south edges. The tables below give that file as
-the views on eco-2 wrote it, with the buses folded into one row each. Positions are pin centres in um
+the views on eco-3 wrote it, with the buses folded into one row each. Positions are pin centres in um
 from the origin.
 
 =====  =====  ==================================================  ========  ===  =======  =======  =====
@@ -105,7 +105,7 @@ Supplies
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid runs the kit's M1 and M2 rails under M5, M6 and
 M7 straps, and the M7 straps are the block's supply pins. ``make views`` lists them in
-``acu_supplies.csv`` in the hand-off folder, as the views on eco-2 wrote it:
+``acu_supplies.csv`` in the hand-off folder, as the views on eco-3 wrote it:
 
 ====  =====  ========  ======  =========  =========  ===========  ==========  ================
 net   layer  runs      straps  width      pitch      first x      last x      y extent
@@ -124,7 +124,7 @@ block's grid stops at M7 and carries no ring, no M8 and no pad connection of its
 The specification limits the static drop to 3% per rail, counted from the supply to the cell, and the
 drops of the top and of the block add. The block takes 1% of it, from its M7 straps to the cell rails,
 and the top keeps 2% for everything from its supply down to the straps, V7 included. A share of 1% is
-about 2.4 times the drop measured at signoff-4 (0.42%), which leaves room for the fakerams' power, an
+about 2.7 times the drop measured at signoff-5 (0.36%), which leaves room for the fakerams' power, an
 estimate, and for workloads with more activity than the bench's. The block's drop is computed with every M7
 strap fed along its whole length, so the drop along a strap between two of the top's M8 crossings is
 not in the block's figure and counts in the top's 2%. The block's own sign-off still holds it to the
@@ -133,10 +133,10 @@ full 3%, as its locked limits give.
 ==========================  ==================================================  =========
 figure                      value                                               run
 ==========================  ==================================================  =========
-static drop on ``VDD``      0.42% (2.95 mV) at (155.52, 103.95) um              signoff-4
-static drop on ``VSS``      0.38% (2.67 mV) at (155.412, 103.68) um             signoff-4
-supply of the analysis      0.7 V, ideal at every M7 strap                      signoff-4
-power                       95.6 mW at TT on the bench workload, fakerams       signoff-4
+static drop on ``VDD``      0.36% (2.55 mV) at (69.174, 75.87) um               signoff-5
+static drop on ``VSS``      0.34% (2.40 mV) at (61.452, 128.52) um              signoff-5
+supply of the analysis      0.7 V, ideal at every M7 strap                      signoff-5
+power                       95.7 mW at TT on the bench workload, fakerams       signoff-5
                             counted at 4 mW (256x128) and 1.5 mW (256x32)
 ==========================  ==================================================  =========
 
@@ -159,10 +159,10 @@ is the mean of each pin's earliest and latest arrival.
 ======  =========  ====  =============  ===========  =========  =============
 corner  sinks      pins  earliest (ps)  latest (ps)  mean (ps)  run
 ======  =========  ====  =============  ===========  =========  =============
-SS      flops      6901  239.0          299.3        266.0      views on eco-2
-SS      fakerams   10    207.6          237.3        222.5      views on eco-2
-FF      flops      6901  164.0          201.2        181.0      views on eco-2
-FF      fakerams   10    147.0          165.7        156.4      views on eco-2
+SS      flops      6901  231.8          283.7        257.3      views on eco-3
+SS      fakerams   10    200.8          233.8        213.8      views on eco-3
+FF      flops      6901  157.0          196.9        174.2      views on eco-3
+FF      fakerams   10    140.5          163.4        149.1      views on eco-3
 ======  =========  ====  =============  ===========  =========  =============
 
 ``make clock-arrivals`` measures the same tree per flop, on the SPEF of the views and without derates,
@@ -175,10 +175,10 @@ distribution by trunk region, the fakeram clock pins apart and the latest and ea
 corner  earliest    insertion,        flop skew  fakerams,       latest flop (region)            run
         early (ps)  latest late (ps)  (ps)       late (ps)
 ======  ==========  ================  =========  ==============  ==============================  ==============
-SS      260.3       320.9             60.6       237.3 to 258.9  ``u_rowbuf_0.hold_data[6]``     clock-arrivals
-                                                                 (``clk_region_8``)              on eco-2
-FF      172.1       209.4             37.3       161.3 to 174.0  ``u_repair.divide_state[367]``  clock-arrivals
-                                                                 (``clk_region_5``)              on eco-2
+SS      252.8       305.3             52.5       230.5 to 255.3  ``u_rowbuf_0.hold_data[6]``     clock-arrivals
+                                                                 (``clk_region_8``)              on eco-3
+FF      165.1       205.0             40.0       154.0 to 171.6  ``u_repair.divide_state[575]``  clock-arrivals
+                                                                 (``clk_region_5``)              on eco-3
 ======  ==========  ================  =========  ==============  ==============================  ==============
 
 The earliest flops lie in ``clk_region_22`` at SS (``u_front.dropped_next``) and in ``clk_region_23`` at
@@ -231,9 +231,9 @@ budget. The flops on port paths lie within a window of the mean that the sign-of
 ======  =================  ==============  =========
 corner  mean arrival (ps)  port skew (ps)  run
 ======  =================  ==============  =========
-SS      287.8              17.5            signoff-4
-TT      225.1              13.8            signoff-4
-FF      189.4              13.8            signoff-4
+SS      278.9              18.1            signoff-5
+TT      217.5              16.9            signoff-5
+FF      182.6              16.8            signoff-5
 ======  =================  ==============  =========
 
 What the block leaves beyond the budgets is its own port slack, in ``func``:
@@ -241,39 +241,42 @@ What the block leaves beyond the budgets is its own port slack, in ``func``:
 ==================  ==========  ===================================================  =========
 check               slack (ps)  worst path                                           run
 ==================  ==========  ===================================================  =========
-input setup at SS   +16.1       ``m_res_tready`` to ``u_out.entry_data[152]``        signoff-4
-output setup at SS  +129.5      ``u_front.s_lit_tready`` to ``s_lit_tready``         signoff-4
-input hold at FF    +6.3        ``s_lit_tdata[26]`` to ``u_front.buffer_beat[26]``   signoff-4
-output hold at FF   +38.8       ``u_linebuf_1.hold_data[23]`` to ``scan_out[7]``     signoff-4
+input setup at SS   +10.4       ``m_res_tready`` to ``u_out.entry_data[201]``        signoff-5
+output setup at SS  +131.7      ``u_front.s_lit_tready`` to ``s_lit_tready``         signoff-5
+input hold at FF    +3.3        ``s_lit_tdata[30]`` to ``u_front.buffer_beat[30]``   signoff-5
+output hold at FF   +42.2       ``u_linebuf_1.hold_data[23]`` to ``scan_out[7]``     signoff-5
 ==================  ==========  ===================================================  =========
 
-The block's port timing was signed off with a BUFx4 driving every input and 10 fF on every output. The
-timing models are written at the slew that this BUFx4 gives at each input pin with the pin's wire in the
-block (11.1 to 65.8 ps at SS and 6.0 to 24.1 ps at FF on the views on eco-2), so their input
-constraints hold for a BUFx4 at the pin. A stronger or weaker driver, or another load, changes the port
-paths, and the models cover it only partly (see `What the views leave out`_).
+The block's port timing was signed off with a BUFx4 driving every input and 10 fF on every output. Every
+signal port but ``clk`` meets a port buffer beside its pin (a BUFx4, for ``scan_en`` a BUFx12f): within 5
+um on the west, east and south edges, and up to 23.6 um on the north edge, where the DMA pins lie over
+the fakeram ``u_rowbuf_1`` and their buffers stand in the channel beside it. The timing models are
+written at the slew that this BUFx4 gives at each input pin with the pin's wire in the block (11.0 to
+50.7 ps at SS and 6.0 to 24.7 ps at FF on the views on eco-3), so their input constraints hold for a
+BUFx4 at the pin. A stronger or weaker driver, or another load, changes the port paths, and the models
+cover it only partly (see `What the views leave out`_).
 
 Hold margin
 -----------
 
-Hold at FF is the block's thinnest margin. At SS and TT the worst hold path starts at an input port, and
-at FF it runs between two registers of the block, from a flop to a fakeram's write data input. The
-worst hold path from an input port at FF also starts at ``s_lit_tdata[26]``, so the top must hold
-``s_lit_*`` until the block's mean clock arrival with margins of its own, because the block adds only
-the slack in the third row below. The last row gives the worst hold path between two flops.
+Hold at FF is the block's thinnest margin. At every corner the worst hold path starts at an input port,
+``s_lit_tdata[30]``, so the top must hold ``s_lit_*`` until the block's mean clock arrival with margins of
+its own, because the block adds only the slack in the second row below. The last rows give the worst
+hold paths between two flops and into a fakeram at FF. The paths are read in an OpenSTA session on the
+database and the SPEF of signoff-5, with the kit's Liberty of the corner and the functional constraints.
 
 =======================================  =============  =================================  =========
 figure                                   slack (ps)     path                               run
 =======================================  =============  =================================  =========
-worst hold, both modes, at SS / TT       +15.0 / +11.6  ``s_lit_tdata[26]`` to             signoff-4
-                                                        ``u_front.buffer_beat[26]``
-worst hold, both modes, at FF            +4.8           ``u_strip.rb_wr_data[49]`` to      signoff-4
-                                                        ``u_rowbuf_3.u_macro/wd_in[49]``
-worst hold from an input port at FF      +6.3           ``s_lit_tdata[26]`` to             signoff-4
-                                                        ``u_front.buffer_beat[26]``
-worst hold between two flops at FF       +6.4           ``u_rowbuf_6.hold_data[91]`` to    signoff-4
-                                                        ``u_out.beat_data[37]`` (scan
-                                                        input)
+worst hold, both modes, at SS / TT       +11.8 / +10.6  at SS ``s_lit_tdata[30]`` to       signoff-5
+                                                        ``u_front.buffer_beat[30]``
+worst hold, both modes, at FF            +3.3           ``s_lit_tdata[30]`` to             signoff-5
+                                                        ``u_front.buffer_beat[30]``
+worst hold between two flops at FF       +4.8           ``u_rowbuf_4.hold_data[119]`` to   signoff-5
+                                                        ``u_rowbuf_4.hold_data[33]``
+                                                        (scan input)
+worst hold into a fakeram at FF          +11.7          ``u_strip.vs_wr_data[10]`` to      signoff-5
+                                                        ``u_vecstore.u_macro/wd_in[10]``
 =======================================  =============  =================================  =========
 
 Flat timing at the top can read the block's hold a few ps worse than the block's own sign-off, since
@@ -309,14 +312,14 @@ inverted at ``scan_out``.
 =====  ==============  ===============  =====  ============  =================
 chain  from            to               flops  end to end    run
 =====  ==============  ===============  =====  ============  =================
-0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-2
-1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-2
-2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-2
-3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-2
-4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-2
-5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-2
-6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-2
-7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-2
+0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-3
+1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-3
+2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-3
+3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-3
+4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-3
+5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-3
+6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-3
+7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-3
 =====  ==============  ===============  =====  ============  =================
 
 The scan shift simulation shifted every chain of the final netlist, with ``rst_n`` held high, and
@@ -441,28 +444,27 @@ The timing step gives every stream bit a stand-in flop for the capture unit, the
 ideally at the flops' mean arrival from ``insertion.txt``. Every input stand-in drives its pin through a
 BUFx4 placed at the pin, the driving cell of the constraints. The models are read with ``read_liberty
 -max`` and ``read_liberty -min`` as above, and neither view carries a derate. Run on the views on
-eco-2, every step but timing passed, and 8 of the 1,012 boundary checks lay beyond the bound, all at
-three inputs of the lit port (setup and hold of all three at SS and of ``s_lit_tdata[30]`` at FF). The
-table gives these ports from ``boundary.csv`` in ``build/accept``:
+eco-3, every step but timing passed, and 2 of the 1,012 boundary checks lay beyond the bound, both at SS
+on one DMA input. Every port but the DMA inputs agrees within 0.3 ps, and every other DMA input within
+2.6 ps. The table gives the ports that differ by more than 2 ps, from ``boundary.csv`` in
+``build/accept``:
 
 ======================  ======  ==========================  =========================  ========
 port                    corner  setup, model - flat (ps)    hold, model - flat (ps)    run
 ======================  ======  ==========================  =========================  ========
-``s_lit_tdata[28]``     SS      -5.51                       +5.02                      accept-3
-``s_lit_tdata[30]``     SS      -11.04                      +11.12                     accept-3
-``s_lit_tdata[32]``     SS      -7.98                       +7.80                      accept-3
-``s_lit_tdata[28]``     FF      -3.10                       +3.12                      accept-3
-``s_lit_tdata[30]``     FF      -5.46                       +5.50                      accept-3
-``s_lit_tdata[32]``     FF      -4.54                       +4.58                      accept-3
+``s_dma_tdata[3]``      SS      -5.78                       +5.06                      accept-4
+``s_dma_tdata[3]``      FF      -4.08                       +3.83                      accept-4
+``s_dma_tdata[15]``     SS      -2.56                       +2.29                      accept-4
 ======================  ======  ==========================  =========================  ========
 
-These ports have long wires inside the block. The models give the top's BUFx4 the pin's wire as one
-capacitance, while flat timing sees the wire's resistance behind the pin, so the models' setup is
-pessimistic there and their hold optimistic by about the same amount. Because the hold error is larger
-than the bound, the top must time ``s_lit_tdata[28]``, ``s_lit_tdata[30]`` and ``s_lit_tdata[32]`` flat
-or keep 11 ps more hold margin on them. The run record is ``runs/accept-3.rst``. On the earlier layout
-(route-5 with eco-1, ``runs/accept-2.rst``) 8 checks also lay beyond the bound, from the same cause, at
-``s_lit_tdata[28]`` and ``s_dma_tdata[14]``.
+``s_dma_tdata[3]``'s pin lies over the fakeram ``u_rowbuf_1``, and its port buffer stands in the
+channel beside it, 23.3 um away, on a routed wire of 12.6 fF (the model's pin capacitance reads
+13.2 fF at SS). The models give the top's BUFx4 that wire as one capacitance, while flat timing sees its
+resistance behind the pin, so the models' setup is pessimistic there and their hold optimistic by about
+the same amount. Because the hold error at SS is larger than the bound, the top must time
+``s_dma_tdata[3]`` flat or keep 6 ps more hold margin on it. The run record is ``runs/accept-4.rst``.
+On route-6, whose port buffers stood up to 86 um from their pins, 8 checks lay beyond the bound at
+``s_lit_tdata[28]``, ``[30]`` and ``[32]``, up to 11.1 ps (``runs/accept-3.rst``).
 
 What the views leave out
 ------------------------
@@ -476,8 +478,8 @@ What the views leave out
 - Setup and hold constraints at the inputs are single values, written at the slew of a BUFx4 at each
   pin over the pin's wire in the block. Another driver, or a wire of the top ahead of the pin, gives
   another slew, which the models do not follow. A Liberty input pin has no wire model, so the top's
-  driver sees the block's wire as one capacitance, and at ``s_lit_tdata[28]``, ``s_lit_tdata[30]``
-  and ``s_lit_tdata[32]`` the models stay beyond the 5 ps bound of ``make accept``. The output arcs
+  driver sees the block's wire as one capacitance, and at ``s_dma_tdata[3]`` the models stay beyond
+  the 5 ps bound of ``make accept``. The output arcs
   are tables of load alone, and the models give no capacitance or slew limit on any pin.
 - An early model differs from its late model in the output delay tables alone. Its output slews, input
   constraints and clock tree arcs are those of the late model. The pair was tried only with OpenSTA's

@@ -76,8 +76,9 @@ Detailed routing of the clean checkout, ten threads, 51 minutes, eight iteration
    [INFO DRT-0199]   Number of violations = 3.
    [INFO DRT-0199]   Number of violations = 0.
 
-The first sign-off run of ``make signoff`` on it passed every check but rebuilt (the committed views were
-route-6's): setup +1.6 ps at SS and hold +3.3 ps at FF, no pin over the slew or capacitance limit.
+The first sign-off run of ``make signoff`` on it passed every check but rebuilt, which has no views to
+compare before the repair round and ``make views``: setup +1.6 ps at SS and hold +3.3 ps at FF, no pin
+over the slew or capacitance limit.
 
 eco-3
 -----

@@ -38,6 +38,13 @@ route-6      2f82483   detail rt   n/a        n/a        n/a             0      
 eco-2        30420e8   GDS         +11.7      0          +4.8 (FF)       0         0       7,421        64 cells to SLVT, no slew miss, wires kept
 signoff-4    b4ee626   sign-off    +11.7      0          +4.8 (FF)       0         0       7,421        SIGNOFF PASS, 31 checks; recorded
 accept-3     b4ee626   views       n/a        n/a        n/a             n/a       n/a     n/a          8 of 1,012 boundary checks over 5 ps; pending
+place-10     none      global rt   -17.8      n/a        +15.0 (FF)      0         n/a     n/a          port buffers at pins as BUFx2; not kept
+place-11     5d8fb3e   global rt   -4.0       n/a        +15.0 (FF)      0         n/a     n/a          port buffers at pins, BUFx4; routed
+route-7      5d8fb3e   detail rt   +1.6       0          +3.3 (FF)       0         0       7,414        clean checkout; 8 iterations, 51 min
+eco-3        5d8fb3e   GDS         +10.4      0          +3.3 (FF)       0         0       7,414        37 cells to SLVT, wires kept
+accept-4     b265f50   views       n/a        n/a        n/a             n/a       n/a     n/a          2 of 1,012 boundary checks over 5 ps; pending
+record-1     b265f50   sign-off    +10.4      0          +3.3 (FF)       0         0       7,414        --record on eco-3: PASS, 31; signoff.csv
+signoff-5    b265f50   sign-off    +10.4      0          +3.3 (FF)       0         0       7,414        clean checkout, --release: PASS, 32; 1.0
 ===========  ========  ==========  =========  =========  ==============  ========  ======  ===========  =========================================
 
 Slack from cts-2 on is the flow's own after its repair, with estimated or global-route parasitics, and
@@ -48,4 +55,5 @@ Records: ``trial-synthesis.rst``, ``place-1.rst``, ``cts-1.rst``, ``gatesim-plac
 ``cts-3.rst`` (with place-2 and the scan_en tree), ``route.rst`` (route-2 to route-5, place-4),
 ``signoff-1.rst``, ``scan-hold.rst`` (place-6 to place-8), ``signoff-2.rst``, ``eco-1.rst``,
 ``signoff-3.rst``, ``mutants-1.rst``, ``accept-1.rst`` and ``accept-2.rst`` (views of eco-1), ``route-6.rst``
-(place-9 to eco-2), ``signoff-4.rst``, ``accept-3.rst``. Slack from route-4 on is the sign-off command's, on its own extraction.
+(place-9 to eco-2), ``signoff-4.rst``, ``accept-3.rst``, ``route-7.rst`` (place-10 to eco-3),
+``accept-4.rst``, ``signoff-5.rst``. Slack from route-4 on is the sign-off command's, on its own extraction.

@@ -9,41 +9,44 @@ must pass in 1 ms (2.3 Gpix/s).
 
 ![layout by unit](runs/layout_small.png)
 
-The layout above is route-6 with its repair round eco-2, the fakerams outlined and the standard cells
-coloured by unit (`make picture`; the large picture is `runs/layout.png`). The whole sign-off run on it
-gives **SIGNOFF PASS** (signoff-4, 31 checks pass, `runs/signoff.csv` recorded). One of the project's
-own checks stays open: the top level's acceptance of the views (`make accept`) leaves 8 of its 1,012
-boundary timing checks beyond 5 ps, on three lit inputs, and stands in `signoff/pending` (see Status).
+The layout above is route-7 with its repair round eco-3, the fakerams outlined and the standard cells
+coloured by unit (`make picture`; the large picture is `runs/layout.png`). **Release 1.0 is commit
+b265f50**: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the layout and gave
+**SIGNOFF PASS** with every release bar (signoff-5, 32 checks). One of the project's own checks stays
+open: the top level's acceptance of the views (`make accept`) leaves 2 of its 1,012 boundary timing
+checks beyond 5 ps, both on `s_dma_tdata[3]`, and stands in `signoff/pending` (see Status).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and its commit. Timing is the sign-off
 command's, on its own extraction, with setup judged at SS (0.63 V, 100 C) and hold at FF, in `func` and
 `shift`, with 30 ps and 10 ps of uncertainty and the SDC's 5% derates. Figures that rest on the
-fakerams' typical-only model are estimates. The layout runs are route-6 and eco-2 (flow of commit
-30420e8 with the margin of 2f82483); the views are those of commit b4ee626.
+fakerams' typical-only model are estimates. The layout is route-7 with eco-3, built by `make signoff`
+from clean checkouts of commits 5d8fb3e and b265f50 (the second rebuilt the first exactly: the
+committed views, GDS, netlists and SPEF included, passed the rebuilt check); the views are those of
+commit b265f50.
 
 | target | limit | measured | margin | run | state |
 |---|---|---|---|---|---|
-| clock | 1.0 GHz, setup at SS and hold at FF not negative | setup +11.7 ps at SS (+96.5 TT, +128.2 FF); hold +4.8 ps at FF (+15.0 SS, +11.6 TT); shift +636 ps and +4.8 ps | 11.7 ps setup, 4.8 ps hold | signoff-4 | met |
-| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | signoff-4 bench | met |
-| lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,019 cells after synthesis, 44,716 logic cells and 52,460 placed | | signoff-4 | met |
-| port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (287.8 ps at SS, port skew 17.5 ps of 50); slack and clocks pass | 32.5 ps port skew | signoff-4 | met |
-| clock insertion and skew | at most 350 ps and 80 ps per flop at SS and FF | 320.9 ps and 60.6 ps at SS, 209.4 ps and 37.3 ps at FF, on the extracted SPEF | 29.1 ps, 19.4 ps | clock-arrivals on eco-2 | met |
-| SLVT share | at most 25% of cells | 8.97% | 16 points | slvt-share on eco-2 | met |
-| frozen die | at most 39,237 um2, 249.264 x 157.41 um | 249.264 x 157.41 um; pins, pin order and outline unchanged from placement (frozen check) | 0 | signoff-4 | met |
-| pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | | signoff-4 placement | met |
-| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 router violations; LVS clean | | route-6, signoff-4 | met |
-| DRC | no violation beyond a stock block's classes | the flow's KLayout deck for the kit (258 rules, 80 of 400 windows): 0 violations; 45,047 markers in the 16 rule classes that stock blocks also break, counted as stock markers and not judged | | signoff-4 | met |
-| electrical | slew 0.32 ns, capacitance and fanout limits | 0 pins over; worst slew 0.289 ns at SS, 0.293 ns at FF | 27 ps | signoff-4 | met |
-| static IR drop | at most 3% per rail | 0.42% VDD (2.95 mV), 0.38% VSS, fakerams at 4 and 1.5 mW | 2.58 points | signoff-4 | met (estimate) |
-| scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops shift through on the final netlist (`make scan-sim`) | | scan-sim on eco-2 | met |
+| clock | 1.0 GHz, setup at SS and hold at FF not negative | setup +10.4 ps at SS (+101.8 TT, +141.5 FF); hold +3.3 ps at FF (+11.8 SS, +10.6 TT); shift +636.0 ps and +3.3 ps | 10.4 ps setup, 3.3 ps hold | signoff-5 | met |
+| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | signoff-5 bench | met |
+| lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,019 cells after synthesis, 44,716 logic cells and 52,327 placed | | signoff-5 | met |
+| port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (278.9 ps at SS, port skew 18.1 ps of 50); slack and clocks pass | 31.9 ps port skew | signoff-5 | met |
+| clock insertion and skew | at most 350 ps and 80 ps per flop at SS and FF | 305.3 ps and 52.5 ps at SS, 205.0 ps and 40.0 ps at FF, on the extracted SPEF | 44.7 ps, 27.5 ps | clock-arrivals on eco-3 | met |
+| SLVT share | at most 25% of cells | 8.89% | 16 points | slvt-share on eco-3 | met |
+| frozen die | at most 39,237 um2, 249.264 x 157.41 um | 249.264 x 157.41 um; pins, pin order and outline unchanged from placement (frozen check) | 0 | signoff-5 | met |
+| pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | | signoff-5 placement | met |
+| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 router violations; LVS clean | | route-7, signoff-5 | met |
+| DRC | no violation beyond a stock block's classes | the flow's KLayout deck for the kit (258 rules, 80 of 400 windows): 0 violations; 44,897 markers in the 17 rule classes that stock blocks also break, counted as stock markers and not judged | | signoff-5 | met |
+| electrical | slew 0.32 ns, capacitance and fanout limits | 0 pins over; worst slew 0.295 ns at SS, 0.286 ns at FF | 25 ps | signoff-5 | met |
+| static IR drop | at most 3% per rail | 0.36% VDD (2.55 mV), 0.34% VSS, fakerams at 4 and 1.5 mW | 2.64 points | signoff-5 | met (estimate) |
+| scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops shift through on the final netlist (`make scan-sim`) | | scan-sim on eco-3 | met |
 | four-state reset | no unknown control output after reset | passes (`make xcheck`, in CI) | | CI | met |
-| bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; lines 100%, branches 99.76% (419 of 420); mutants 93.3% and 95% in control | | signoff-4 | met |
-| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-1.rst); 24 of 24 gatesim runs pass | | signoff-4 gatesim | met |
-| faults | each fault of the design caught | 16 of 16 (review findings R1 to R5, S1 to S4, T1, T2 and the own checks) | | signoff-4 | met |
-| hand-off views | the top level accepts them | pins, outline, routing and supply joins pass; timing 8 of 1,012 boundary checks over 5 ps | | accept-3 | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, nothing pending from the command | | signoff-4 | met |
+| bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; lines 100%, branches 99.76% (419 of 420); mutants 93.3% and 95% in control | | signoff-5 | met |
+| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-2.rst); 24 of 24 gatesim runs pass | | signoff-5 gatesim | met |
+| faults | each fault of the design caught | 16 of 16 (review findings R1 to R5, S1 to S4, T1, T2 and the own checks) | | signoff-5 | met |
+| hand-off views | the top level accepts them | pins, outline, routing and supply joins pass; timing 2 of 1,012 boundary checks over 5 ps (5.8 ps at `s_dma_tdata[3]`) | | accept-4 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 32 checks; nothing pending from the command | | signoff-5 | met |
 
 ## Building and testing
 
@@ -102,31 +105,33 @@ added for review finding T11, a faulty subframe's counts and the reset table pas
 netlist gives the die of 249.264 x 157.41 um (core 244.944 x 153.09 um), which the locked limits now
 hold as a goal.
 
-The final layout is route-6 with eco-2. `make signoff` rebuilds it from a clean checkout of the latest
-commit at the default thread counts (eight to global routing, ten from detailed routing on). The whole
-sign-off run on it, signoff-4, gave SIGNOFF PASS with `--record`, and a second run with `--release`
-gave SIGNOFF PASS with all release bars (32 checks, record within its bounds). Release 1.0 is not
-declared: the acceptance of the views is still open, and no `make signoff` from a clean checkout has
-been run on this commit; both runs judged the working build, whose stages were built from committed
-files.
+The final layout is route-7 with eco-3. Its flow differs from route-6's in one step: every port buffer
+now stands beside its pin as a BUFx4, with its port net dont_touch (runs/route-7.rst), which took the
+acceptance misses from 8 checks up to 11.1 ps to 2 checks up to 5.8 ps. `make signoff` from a clean
+checkout of commit 5d8fb3e built it; its views went into commit b265f50, and `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the same layout and gave SIGNOFF
+PASS with all release bars (signoff-5, 32 checks, runs/signoff-5.rst). That commit is release 1.0.
+`runs/signoff.csv` holds the figures of a `--record` run on the same layout.
 
-Closed in this pass: the slew misses (the repair after global routing aims 35% inside the limit, both
-scan_en trees are sized from the SS Liberty, runs/route-6.rst), the scan chains restitched along the
-tree (2,461 hold cells in the final layout against 3,822; hold +4.8 ps at FF against +2.3), the faults
-(16), the hand-off views with pin order, insertion by sink kind and early models for hold, the
-acceptance run, the two demonstrations (crop run in gatesim; per-flop arrivals by region in
-`make clock-arrivals`), the readable layout picture, and the integration notes.
+Closed in this pass: the acceptance misses on the lit inputs (port buffers at the pins), the release run
+from a clean checkout, and the pairing case in `sim/lanes3.sh`. Earlier passes closed the slew misses,
+the restitched scan chains, the faults, the hand-off views, the two demonstrations, the layout picture
+and the integration notes.
 
 Open:
-- `make accept`: on s_lit_tdata[28], [30] and [32] the models' input constraints are up to 11.1 ps
-  optimistic for hold at SS (5.5 at FF) and as much pessimistic for setup, because a Liberty input pin
-  is one lumped capacitance and these wires are long (runs/accept-3.rst). Two attempts on the models
-  cut the misses from 536 to 8; a per-pin correction of the input constraints is the next one. Until
-  then the top times these three ports flat or keeps 11 ps of extra hold margin on them.
-- Hold at FF is +4.8 ps inside the block, under the 4 to 6 ps by which flat timing at a top can read a
-  block's hold worse.
+- `make accept`: on `s_dma_tdata[3]` the models' input constraints are 5.1 ps optimistic for hold at SS
+  (3.8 at FF) and 5.8 ps pessimistic for setup (runs/accept-4.rst). Its pin lies over the fakeram
+  `u_rowbuf_1`, its port buffer stands 23.3 um away in the channel beside it, and the routed port net
+  carries 12.6 fF, which a Liberty input pin takes as one lumped capacitance. Three attempts on this
+  class of miss: input slews and early models (536 to 8 checks), then the port buffers at their pins
+  (8 to 2). Until it is closed the top times `s_dma_tdata[3]` flat or keeps 6 ps of extra hold margin
+  on it. The item stands in `signoff/pending` under the project's own key `accept`.
+- Hold at FF is +3.3 ps inside the block, on `s_lit_tdata[30]` to `u_front.buffer_beat[30]`, under the
+  4 to 6 ps by which flat timing at a top can read a block's hold worse (route-6: +4.8 ps). The flow
+  repairs hold to 15 ps on its own estimate; on the extraction the ten worst hold endpoints at FF lie
+  between +3.3 and +6.5 ps, eight of them behind lit inputs.
 - The repair round's buffering path (new buffers, the router again) has not ended in a routed database:
-  eco-2 needed only swaps.
+  eco-2 and eco-3 needed only swaps.
 
 The block is flat, so the flat timing across a hierarchy that the requirements ask of hierarchical
 designs does not apply. The project's own checks are `make scan-sim`, `make xcheck`, `make slvt-share`,
