@@ -44,6 +44,7 @@ Liberty pin gives the top's driver that wire as one lumped capacitance.
 
 Attempts on this miss: accept-1 (the models as written, 536 checks over), accept-2 (input slews from the
 driver, early models for hold; 8 over on route-5), accept-3 (the same on route-6; 8 over, 11.1 ps), and
-this one at the cause in the layout (2 over, 5.8 ps). The miss stays in ``signoff/pending`` with these
-figures. Until it is closed, the top times ``s_dma_tdata[3]`` flat or keeps 6 ps more hold margin on
+this one at the cause in the layout (2 over, 5.8 ps). A third change, a per-pin correction of the
+models' input constraints by the difference between the lumped and the distributed wire, or a reroute
+of this one net by ECO, was not made. The miss stays in ``signoff/pending`` with these figures. Until it is closed, the top times ``s_dma_tdata[3]`` flat or keeps 6 ps more hold margin on
 it.

@@ -45,6 +45,15 @@ time aside. The record check compared against ``runs/signoff.csv`` of route-6 as
 the figures of a ``--record`` run on route-7 with eco-3 (SIGNOFF PASS, 31 checks) were committed after
 it, in e432e6e. ``signoff/pending`` held only the project's own row ``accept``.
 
+The release bars were run once more on the same build after its checkout moved to commit fa76473, whose
+``runs/signoff.csv`` holds route-7's recorded figures (``signoff run signoff/acu.toml -j 10 -D
+work=build/flow -D variant=eco --release``, 20 minutes)::
+
+   PASS  rebuilt      11 of 11 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 450 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acu: 32 passed; not applicable: antenna, levels
+
 =================================  ===============================  ===============================
 figure                             route-6, eco-2 (signoff-4)       route-7, eco-3 (signoff-5)
 =================================  ===============================  ===============================

@@ -122,9 +122,10 @@ Open:
 - `make accept`: on `s_dma_tdata[3]` the models' input constraints are 5.1 ps optimistic for hold at SS
   (3.8 at FF) and 5.8 ps pessimistic for setup (runs/accept-4.rst). Its pin lies over the fakeram
   `u_rowbuf_1`, its port buffer stands 23.3 um away in the channel beside it, and the routed port net
-  carries 12.6 fF, which a Liberty input pin takes as one lumped capacitance. Three attempts on this
-  class of miss: input slews and early models (536 to 8 checks), then the port buffers at their pins
-  (8 to 2). Until it is closed the top times `s_dma_tdata[3]` flat or keeps 6 ps of extra hold margin
+  carries 12.6 fF, which a Liberty input pin takes as one lumped capacitance. Two attempts on this
+  class of miss so far: input slews and early models (536 to 8 checks), then the port buffers at their
+  pins (8 to 2); a third, a per-pin correction of the models' input constraints or a reroute of this
+  net, was not made. Until it is closed the top times `s_dma_tdata[3]` flat or keeps 6 ps of extra hold margin
   on it. The item stands in `signoff/pending` under the project's own key `accept`.
 - Hold at FF is +3.3 ps inside the block, on `s_lit_tdata[30]` to `u_front.buffer_beat[30]`, under the
   4 to 6 ps by which flat timing at a top can read a block's hold worse (route-6: +4.8 ps). The flow
