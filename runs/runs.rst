@@ -45,6 +45,7 @@ eco-3        5d8fb3e   GDS         +10.4      0          +3.3 (FF)       0      
 accept-4     b265f50   views       n/a        n/a        n/a             n/a       n/a     n/a          2 of 1,012 boundary checks over 5 ps; pending
 record-1     b265f50   sign-off    +10.4      0          +3.3 (FF)       0         0       7,414        --record on eco-3: PASS, 31; signoff.csv
 signoff-5    b265f50   sign-off    +10.4      0          +3.3 (FF)       0         0       7,414        clean checkout, --release: PASS, 32; 1.0
+eco-4        6fe9874   detail rt   n/a        n/a        n/a             n/a       1,318   n/a          14 hold cells, port nets again; not kept
 ===========  ========  ==========  =========  =========  ==============  ========  ======  ===========  =========================================
 
 Slack from cts-2 on is the flow's own after its repair, with estimated or global-route parasitics, and
@@ -56,4 +57,5 @@ Records: ``trial-synthesis.rst``, ``place-1.rst``, ``cts-1.rst``, ``gatesim-plac
 ``signoff-1.rst``, ``scan-hold.rst`` (place-6 to place-8), ``signoff-2.rst``, ``eco-1.rst``,
 ``signoff-3.rst``, ``mutants-1.rst``, ``accept-1.rst`` and ``accept-2.rst`` (views of eco-1), ``route-6.rst``
 (place-9 to eco-2), ``signoff-4.rst``, ``accept-3.rst``, ``route-7.rst`` (place-10 to eco-3),
-``accept-4.rst``, ``signoff-5.rst``. Slack from route-4 on is the sign-off command's, on its own extraction.
+``accept-4.rst``, ``signoff-5.rst``, ``eco-4.rst`` (an extension of the repair round that is not
+committed). Slack from route-4 on is the sign-off command's, on its own extraction.

@@ -113,26 +113,35 @@ SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the same la
 PASS with all release bars (signoff-5, 32 checks, runs/signoff-5.rst). That commit is release 1.0.
 `runs/signoff.csv` holds the figures of a `--record` run on the same layout.
 
-Closed in this pass: the acceptance misses on the lit inputs (port buffers at the pins), the release run
-from a clean checkout, and the pairing case in `sim/lanes3.sh`. Earlier passes closed the slew misses,
-the restitched scan chains, the faults, the hand-off views, the two demonstrations, the layout picture
-and the integration notes.
+This pass made the third attempt on the acceptance miss, a reroute of the detoured port nets in
+the repair round together with hold cells for more margin (eco-4, runs/eco-4.rst). It did not close the
+miss and its layout was not kept, so the layout, the views and release 1.0 are unchanged. The pass
+before closed the acceptance misses on the lit inputs (port buffers at the pins), the release run from
+a clean checkout and the pairing case in `sim/lanes3.sh`. Earlier passes closed the slew misses, the
+restitched scan chains, the faults, the hand-off views, the two demonstrations, the layout picture and
+the integration notes.
 
 Open:
 - `make accept`: on `s_dma_tdata[3]` the models' input constraints are 5.1 ps optimistic for hold at SS
   (3.8 at FF) and 5.8 ps pessimistic for setup (runs/accept-4.rst). Its pin lies over the fakeram
   `u_rowbuf_1`, its port buffer stands 23.3 um away in the channel beside it, and the routed port net
-  carries 12.6 fF, which a Liberty input pin takes as one lumped capacitance. Two attempts on this
-  class of miss so far: input slews and early models (536 to 8 checks), then the port buffers at their
-  pins (8 to 2); a third, a per-pin correction of the models' input constraints or a reroute of this
-  net, was not made. Until it is closed the top times `s_dma_tdata[3]` flat or keeps 6 ps of extra hold margin
-  on it. The item stands in `signoff/pending` under the project's own key `accept`.
+  carries 69.4 um of wire and 12.6 fF, which a Liberty input pin takes as one lumped capacitance. Three
+  attempts were made on this class of miss. Input slews and early models took it from 536 checks to 8,
+  and the port buffers at their pins from 8 to 2. The third, a reroute of the detoured port nets by the
+  repair round (eco-4, runs/eco-4.rst), gave the same way within 0.3 um, so the detour is set by the
+  tracks left over the fakeram. The best figure stays that of accept-4. Until the item is closed, the top
+  times `s_dma_tdata[3]` flat or keeps 6 ps of extra hold margin on it. The item stands in
+  `signoff/pending` under the project's own key `accept`.
 - Hold at FF is +3.3 ps inside the block, on `s_lit_tdata[30]` to `u_front.buffer_beat[30]`, under the
   4 to 6 ps by which flat timing at a top can read a block's hold worse (route-6: +4.8 ps). The flow
   repairs hold to 15 ps on its own estimate; on the extraction the ten worst hold endpoints at FF lie
-  between +3.3 and +6.5 ps, eight of them behind lit inputs.
-- The repair round's buffering path (new buffers, the router again) has not ended in a routed database:
-  eco-2 and eco-3 needed only swaps.
+  between +3.3 and +6.5 ps, eight of them behind lit inputs. eco-4 gave the 28 endpoints under 10 ps
+  delay cells on the sign-off parasitics (14 cells), but its route ended with 1,318 router violations
+  and was not kept.
+- The repair round's buffering path (new cells, the router again) has run to its end once, in eco-4.
+  The router stopped first on DRT-1231 at a scan_en pin that no change touched, and after that net lost
+  its wires it routed every net again and left 1,318 violations, 1,185 of them spacing between clock
+  nets under the tree's non-default rule and their neighbours, mostly the rails.
 
 The block is flat, so the flat timing across a hierarchy that the requirements ask of hierarchical
 designs does not apply. The project's own checks are `make scan-sim`, `make xcheck`, `make slvt-share`,
