@@ -57,8 +57,8 @@ iteration   violations
 5 to 64     1,318
 ==========  ==========
 
-From iteration 5 on, each iteration took no time and the count stayed at 1,318. That is the count
-that the stopped first pass had already reached. Of the 1,318 markers, 1,194 are metal spacing, 76 are
+From iteration 5 on the count stayed at 1,318, and from iteration 6 on each iteration took no time.
+That is the count that the stopped first pass had already reached. Of the 1,318 markers, 1,194 are metal spacing, 76 are
 shorts, 37 are end-of-line keep-outs and the rest are cut spacing. Of the spacing markers, 1,185
 involve a clock net and 1,026 a rail, and 1,178 lie on M1 and M2 (390 and 788). Every clock net of the
 tree carries the tree's non-default rule (555 nets under ``CTS_NDR_*``, double spacing). The round's
@@ -97,6 +97,5 @@ detour is therefore set by the tracks left over ``u_rowbuf_1``. It is not chance
 would undo. M1 to M4 are blocked over the fakeram, and the pins of the DMA bus stand at 96 nm along the
 north edge above it. The miss stays in ``signoff/pending`` with the figures of accept-4.
 
-The repair round's buffering path has now run to its end once, but it did not give a clean route. The
-next step on it is to take the non-default rules off the tree's nets before the router runs, as the
-closing notes of the sign-off command describe for GRT-0183 (runs/eco-5.rst, a probe).
+The repair round's buffering path has now run to its end once, but it did not give a clean route.
+runs/eco-5.rst takes the next step.

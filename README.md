@@ -114,8 +114,9 @@ PASS with all release bars (signoff-5, 32 checks, runs/signoff-5.rst). That comm
 `runs/signoff.csv` holds the figures of a `--record` run on the same layout.
 
 This pass made the third attempt on the acceptance miss, a reroute of the detoured port nets in
-the repair round together with hold cells for more margin (eco-4, runs/eco-4.rst). It did not close the
-miss and its layout was not kept, so the layout, the views and release 1.0 are unchanged. The pass
+the repair round together with hold cells for more margin (eco-4, runs/eco-4.rst), and a probe that
+made that round route clean (eco-5, runs/eco-5.rst). Neither closed the miss and neither layout was
+kept, so the layout, the views and release 1.0 are unchanged. The pass
 before closed the acceptance misses on the lit inputs (port buffers at the pins), the release run from
 a clean checkout and the pairing case in `sim/lanes3.sh`. Earlier passes closed the slew misses, the
 restitched scan chains, the faults, the hand-off views, the two demonstrations, the layout picture and
@@ -135,13 +136,16 @@ Open:
 - Hold at FF is +3.3 ps inside the block, on `s_lit_tdata[30]` to `u_front.buffer_beat[30]`, under the
   4 to 6 ps by which flat timing at a top can read a block's hold worse (route-6: +4.8 ps). The flow
   repairs hold to 15 ps on its own estimate; on the extraction the ten worst hold endpoints at FF lie
-  between +3.3 and +6.5 ps, eight of them behind lit inputs. eco-4 gave the 28 endpoints under 10 ps
-  delay cells on the sign-off parasitics (14 cells), but its route ended with 1,318 router violations
-  and was not kept.
-- The repair round's buffering path (new cells, the router again) has run to its end once, in eco-4.
-  The router stopped first on DRT-1231 at a scan_en pin that no change touched, and after that net lost
-  its wires it routed every net again and left 1,318 violations, 1,185 of them spacing between clock
-  nets under the tree's non-default rule and their neighbours, mostly the rails.
+  between +3.3 and +6.5 ps, eight of them behind lit inputs. The repair round with delay cells for
+  every endpoint under 10 ps (eco-5, a probe, runs/eco-5.rst) routed clean and signed off (SIGNOFF PASS,
+  31 checks, setup +9.9 ps), but sign-off still read +4.1 ps on the three endpoints behind
+  `s_lit_tdata[30]`, which the round's own timing had put over 10 ps. Its flow change is kept as
+  `runs/eco-5.patch` and not applied.
+- The repair round's buffering path (new cells, the router again) ended in a clean route only in the
+  eco-5 probe. In eco-4 the router stopped on DRT-1231 at a scan_en pin that no change touched, and a
+  second call in the same session kept the stopped pass's 1,318 markers. eco-5 takes the tree's
+  non-default rules off before the router and reruns the round in a new session with that pin's net
+  rerouted.
 
 The block is flat, so the flat timing across a hierarchy that the requirements ask of hierarchical
 designs does not apply. The project's own checks are `make scan-sim`, `make xcheck`, `make slvt-share`,
