@@ -78,8 +78,12 @@ bound, while its setup difference stayed over it (-5.78 to -5.67 ps, the model p
 Not done
 --------
 
-The patch was not committed. Its layout would need a release run with its views, and the gain (+0.8 ps
-of hold, one acceptance check) did not justify that in this pass. A run of the patched flow on the
-same database in a second build (a first session stopped on DRT-1231 and wrote out the net, then a
-second session) was started to show that it reproduces eco-5. Its outcome is given below if it ended
-in this pass.
+The patch was not applied. Its layout would need a release run with its views, and the gain (+0.8 ps
+of hold, one acceptance check) did not justify that in this pass.
+
+The patched flow was also run as ``make eco`` on the same database in a second build. Its first
+session stopped on DRT-1231 at the same pin and wrote out ``scan_en_tree_0_152_net``, and the second
+session routed to 0 violations through the same counts (197, 11, 5, 4, 4, 0). Its final netlist
+equals eco-5's, and so do its DEF and SPEF apart from their date lines. The GDS files differ and were not
+compared beyond their checksums (the views clear the writer's dates, the flow's GDS does not). No
+sign-off run judged this second build.
