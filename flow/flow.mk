@@ -102,26 +102,35 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS_ROUTE) $(FLOW_DETAIL_VARS) do-gds
 
-# A repair round on the routed database, as a flow variant of its own: LVT cells go to SLVT on the
-# drivers of slew misses and on setup paths, judged on the parasitics of a sign-off run on it. The
-# cells keep their footprint, so no wire changes.
+# A repair round on the routed database, as a flow variant of its own, judged on the parasitics of a
+# sign-off run on it. LVT cells go to SLVT in their footprint on the drivers of slew misses and on setup
+# paths. Then hold endpoints under 10 ps get delay cells, any slew misses get buffers, the buffers of
+# detoured port nets move to where their wire leaves a macro's shadow, and the router runs again on the
+# nets that changed. If the router stops on a
+# pin without access, the round runs once more in a new session with that pin's net routed again too.
+# The round runs on four threads, since its router's result repeats only at the same count.
 FLOW_ECO = $(FLOW_WORK)/results/asap7/acu/eco
 ECO_PARASITICS ?= build/signoff/route/parasitics
+FLOW_ECO_CORES ?= 4
+ORFS_ECO = ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(ORFS_FLOW) NUM_CORES=$(FLOW_ECO_CORES) $(FLOW_DETAIL_VARS) \
+	FLOW_VARIANT=eco
+ECO_ROUND = $(ORFS_ECO) RUN_SCRIPT=flow/acu/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 eco: $(FLOW_ECO)/6_final.gds
 
 $(FLOW_ECO)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/acu/final_eco.tcl
 	mkdir -p $(FLOW_ECO)
-	rm -f $(FLOW_ECO)/6_1_fill.odb
+	rm -f $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_0_eco_stopped_nets.txt
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/6_0_eco.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_0_eco.sdc
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO)/scan_chains.txt
-	ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(ORFS_ROUTE) $(FLOW_DETAIL_VARS) FLOW_VARIANT=eco \
-		RUN_SCRIPT=flow/acu/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_ROUND) || { test -s $(FLOW_ECO)/6_0_eco_stopped_nets.txt && \
+		cp $(FLOW_WORK)/logs/asap7/acu/eco/6_0_eco.log $(FLOW_WORK)/logs/asap7/acu/eco/6_0_eco_stopped.log && \
+		rm -f $(FLOW_ECO)/6_1_fill.odb && $(ECO_ROUND); }
 	test -s $(FLOW_ECO)/6_1_fill.odb
 	cp $(FLOW_ECO)/6_0_eco.sdc $(FLOW_ECO)/6_1_fill.sdc
 	cp $(FLOW_ECO)/6_0_eco.sdc $(FLOW_ECO)/6_final.sdc
-	$(ORFS_ROUTE) $(FLOW_DETAIL_VARS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_ECO) do-6_report do-gds
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl

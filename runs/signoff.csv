@@ -1,16 +1,16 @@
 name,figure,value
 acu,bench_cycles,49239
 acu,bench_gpix_per_s,3.743
-acu,cell_area_um2,7414.13
+acu,cell_area_um2,7415.91
 acu,core_area_um2,37498.5
 acu,die_area_um2,39236.6
 acu,excepted_endpoints,4
 acu,exceptions,6
-acu,hold_slack_ns,0.003301
+acu,hold_slack_ns,0.009924
 acu,max_delays_ns,1
 acu,period_ns,1
-acu,power_mw,95.6871
-acu,setup_slack_ns,0.010353
+acu,power_mw,95.6919
+acu,setup_slack_ns,0.011362
 acu,synth_cells,48019
 acu,timed_endpoints,30756
-acu,wire_length_um,387224
+acu,wire_length_um,387231
