@@ -9,44 +9,42 @@ must pass in 1 ms (2.3 Gpix/s).
 
 ![layout by unit](runs/layout_small.png)
 
-The layout above is route-7 with its repair round eco-3, the fakerams outlined and the standard cells
-coloured by unit (`make picture`; the large picture is `runs/layout.png`). **Release 1.0 is commit
-b265f50**: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the layout and gave
-**SIGNOFF PASS** with every release bar (signoff-5, 32 checks). One of the project's own checks stays
-open: the top level's acceptance of the views (`make accept`) leaves 2 of its 1,012 boundary timing
-checks beyond 5 ps, both on `s_dma_tdata[3]`, and stands in `signoff/pending` (see Status).
+The layout above is route-7 with its repair round eco-6, the fakerams outlined and the standard cells
+coloured by unit (`make picture`; the large picture is `runs/layout.png`). It signs off with **SIGNOFF
+PASS** (record-2, 31 checks), the top level's acceptance of its views passes (`make accept`, accept-5),
+and `signoff/pending` is empty. **Release 1.0 is commit b265f50** (route-7 with eco-3, signoff-5).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and its commit. Timing is the sign-off
 command's, on its own extraction, with setup judged at SS (0.63 V, 100 C) and hold at FF, in `func` and
 `shift`, with 30 ps and 10 ps of uncertainty and the SDC's 5% derates. Figures that rest on the
-fakerams' typical-only model are estimates. The layout is route-7 with eco-3, built by `make signoff`
-from clean checkouts of commits 5d8fb3e and b265f50 (the second rebuilt the first exactly: the
-committed views, GDS, netlists and SPEF included, passed the rebuilt check); the views are those of
-commit b265f50.
+fakerams' typical-only model are estimates. The layout is route-7 with eco-6. Its stages up to the
+routed database are those that `make signoff` built from clean checkouts of commits 5d8fb3e and
+b265f50, and its repair round eco-6 ran as `make eco` in the working build of commit f50f7df, whose
+views it wrote. record-2 is the whole sign-off run on it, under `--record`.
 
 | target | limit | measured | margin | run | state |
 |---|---|---|---|---|---|
-| clock | 1.0 GHz, setup at SS and hold at FF not negative | setup +10.4 ps at SS (+101.8 TT, +141.5 FF); hold +3.3 ps at FF (+11.8 SS, +10.6 TT); shift +636.0 ps and +3.3 ps | 10.4 ps setup, 3.3 ps hold | signoff-5 | met |
-| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | signoff-5 bench | met |
-| lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,019 cells after synthesis, 44,716 logic cells and 52,327 placed | | signoff-5 | met |
-| port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (278.9 ps at SS, port skew 18.1 ps of 50); slack and clocks pass | 31.9 ps port skew | signoff-5 | met |
-| clock insertion and skew | at most 350 ps and 80 ps per flop at SS and FF | 305.3 ps and 52.5 ps at SS, 205.0 ps and 40.0 ps at FF, on the extracted SPEF | 44.7 ps, 27.5 ps | clock-arrivals on eco-3 | met |
-| SLVT share | at most 25% of cells | 8.89% | 16 points | slvt-share on eco-3 | met |
-| frozen die | at most 39,237 um2, 249.264 x 157.41 um | 249.264 x 157.41 um; pins, pin order and outline unchanged from placement (frozen check) | 0 | signoff-5 | met |
-| pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | | signoff-5 placement | met |
-| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 router violations; LVS clean | | route-7, signoff-5 | met |
-| DRC | no violation beyond a stock block's classes | the flow's KLayout deck for the kit (258 rules, 80 of 400 windows): 0 violations; 44,897 markers in the 17 rule classes that stock blocks also break, counted as stock markers and not judged | | signoff-5 | met |
-| electrical | slew 0.32 ns, capacitance and fanout limits | 0 pins over; worst slew 0.295 ns at SS, 0.286 ns at FF | 25 ps | signoff-5 | met |
-| static IR drop | at most 3% per rail | 0.36% VDD (2.55 mV), 0.34% VSS, fakerams at 4 and 1.5 mW | 2.64 points | signoff-5 | met (estimate) |
-| scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops shift through on the final netlist (`make scan-sim`) | | scan-sim on eco-3 | met |
+| clock | 1.0 GHz, setup at SS and hold at FF not negative | setup +11.4 ps at SS (+101.3 TT, +143.4 FF); hold +9.9 ps at FF (+21.5 SS, +17.2 TT); shift +635.2 ps and +9.9 ps | 11.4 ps setup, 9.9 ps hold | record-2 | met |
+| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | record-2 bench | met |
+| lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,019 cells after synthesis, 44,716 logic cells and 52,347 placed | | record-2 | met |
+| port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (280.6 ps at SS, port skew 17.7 ps of 50); slack and clocks pass | 32.3 ps port skew | record-2 | met |
+| clock insertion and skew | at most 350 ps and 80 ps per flop at SS and FF | 307.1 ps and 52.3 ps at SS, 206.6 ps and 39.9 ps at FF, on the extracted SPEF | 42.9 ps, 27.7 ps | clock-arrivals on eco-6 | met |
+| SLVT share | at most 25% of cells | 8.89% | 16 points | slvt-share on eco-6 | met |
+| frozen die | at most 39,237 um2, 249.264 x 157.41 um | 249.264 x 157.41 um; pins, pin order and outline unchanged from placement (frozen check) | 0 | record-2 | met |
+| pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | | record-2 | met |
+| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 router violations; LVS clean | | eco-6, record-2 | met |
+| DRC | no violation beyond a stock block's classes | the flow's KLayout deck for the kit (258 rules, 80 of 400 windows): 0 violations; 44,907 markers in the 17 rule classes that stock blocks also break, counted as stock markers and not judged | | record-2 | met |
+| electrical | slew 0.32 ns, capacitance and fanout limits | 0 pins over; worst slew 0.295 ns at SS, 0.286 ns at FF | 25 ps | record-2 | met |
+| static IR drop | at most 3% per rail | 0.36% VDD (2.55 mV), 0.34% VSS, fakerams at 4 and 1.5 mW | 2.64 points | record-2 | met (estimate) |
+| scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops shift through on the final netlist (`make scan-sim`) | | scan-sim on eco-6 | met |
 | four-state reset | no unknown control output after reset | passes (`make xcheck`, in CI) | | CI | met |
-| bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; lines 100%, branches 99.76% (419 of 420); mutants 93.3% and 95% in control | | signoff-5 | met |
-| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-2.rst); 24 of 24 gatesim runs pass | | signoff-5 gatesim | met |
-| faults | each fault of the design caught | 16 of 16 (review findings R1 to R5, S1 to S4, T1, T2 and the own checks) | | signoff-5 | met |
-| hand-off views | the top level accepts them | pins, outline, routing and supply joins pass; timing 2 of 1,012 boundary checks over 5 ps (5.8 ps at `s_dma_tdata[3]`) | | accept-4 | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 32 checks; nothing pending from the command | | signoff-5 | met |
+| bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; lines 100%, branches 99.76% (419 of 420); mutants 93.3% and 95% in control | | record-2 | met |
+| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-2.rst); 24 of 24 gatesim runs pass | | record-2 gatesim | met |
+| faults | each fault of the design caught | 16 of 16 (review findings R1 to R5, S1 to S4, T1, T2 and the own checks) | | record-2 | met |
+| hand-off views | the top level accepts them | pins, outline, routing, supply joins and timing pass; all 1,012 boundary checks within 5 ps (largest 2.1 ps, `s_dma_tdata[3]`) | 2.9 ps | accept-5 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff/pending` empty | | record-2 | met |
 
 ## Building and testing
 
@@ -105,47 +103,31 @@ added for review finding T11, a faulty subframe's counts and the reset table pas
 netlist gives the die of 249.264 x 157.41 um (core 244.944 x 153.09 um), which the locked limits now
 hold as a goal.
 
-The final layout is route-7 with eco-3. Its flow differs from route-6's in one step: every port buffer
-now stands beside its pin as a BUFx4, with its port net dont_touch (runs/route-7.rst), which took the
-acceptance misses from 8 checks up to 11.1 ps to 2 checks up to 5.8 ps. `make signoff` from a clean
-checkout of commit 5d8fb3e built it; its views went into commit b265f50, and `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the same layout and gave SIGNOFF
-PASS with all release bars (signoff-5, 32 checks, runs/signoff-5.rst). That commit is release 1.0.
-`runs/signoff.csv` holds the figures of a `--record` run on the same layout.
+The final layout is route-7 with the repair round eco-6 (runs/eco-6.rst). The round now adds delay
+cells to every hold endpoint under 10 ps at FF, judged on the sign-off parasitics read again after the
+resizer's repair, because the resizer had kept its own wire estimate on nets that it only tried and so
+counted three endpoints as mended. It also moves the buffer of each detoured port net whose pin lies
+over a fakeram to where the routed wire leaves the fakeram's shadow, which took the port net of
+`s_dma_tdata[3]` from 69.4 um and 12.6 fF to 43.6 um and 5.65 fF. It takes the tree's non-default
+rules off before its router, and when the router stops on DRT-1231 it runs again in a new session with
+the stopping pin's net rerouted (the flow change first tried in the eco-5 probe). Hold at FF went from
++3.3 ps to +9.9 ps, setup at SS from +10.4 ps to +11.4 ps, and the top level's acceptance from 2
+boundary checks over 5 ps to none (accept-5, runs/accept-5.rst). The figures of record-2 are in
+`runs/signoff.csv`.
 
-This pass made the third attempt on the acceptance miss, a reroute of the detoured port nets in
-the repair round together with hold cells for more margin (eco-4, runs/eco-4.rst), and a probe that
-made that round route clean (eco-5, runs/eco-5.rst). Neither closed the miss and neither layout was
-kept, so the layout, the views and release 1.0 are unchanged. The pass
-before closed the acceptance misses on the lit inputs (port buffers at the pins), the release run from
-a clean checkout and the pairing case in `sim/lanes3.sh`. Earlier passes closed the slew misses, the
-restitched scan chains, the faults, the hand-off views, the two demonstrations, the layout picture and
-the integration notes.
+Earlier passes closed the slew misses, the restitched scan chains, the faults, the hand-off views, the
+two demonstrations, the layout picture, the integration notes, the port buffers beside their pins
+(route-7) and release 1.0 (commit b265f50, route-7 with eco-3, signoff-5).
 
 Open:
-- `make accept`: on `s_dma_tdata[3]` the models' input constraints are 5.1 ps optimistic for hold at SS
-  (3.8 at FF) and 5.8 ps pessimistic for setup (runs/accept-4.rst). Its pin lies over the fakeram
-  `u_rowbuf_1`, its port buffer stands 23.3 um away in the channel beside it, and the routed port net
-  carries 69.4 um of wire and 12.6 fF, which a Liberty input pin takes as one lumped capacitance. Three
-  attempts were made on this class of miss. Input slews and early models took it from 536 checks to 8,
-  and the port buffers at their pins from 8 to 2. The third, a reroute of the detoured port nets by the
-  repair round (eco-4, runs/eco-4.rst), gave the same way within 0.3 um, so the detour is set by the
-  tracks left over the fakeram. The best figure stays that of accept-4. Until the item is closed, the top
-  times `s_dma_tdata[3]` flat or keeps 6 ps of extra hold margin on it. The item stands in
-  `signoff/pending` under the project's own key `accept`.
-- Hold at FF is +3.3 ps inside the block, on `s_lit_tdata[30]` to `u_front.buffer_beat[30]`, under the
-  4 to 6 ps by which flat timing at a top can read a block's hold worse (route-6: +4.8 ps). The flow
-  repairs hold to 15 ps on its own estimate; on the extraction the ten worst hold endpoints at FF lie
-  between +3.3 and +6.5 ps, eight of them behind lit inputs. The repair round with delay cells for
-  every endpoint under 10 ps (eco-5, a probe, runs/eco-5.rst) routed clean and signed off (SIGNOFF PASS,
-  31 checks, setup +9.9 ps), but sign-off still read +4.1 ps on the three endpoints behind
-  `s_lit_tdata[30]`, which the round's own timing had put over 10 ps. Its flow change is kept as
-  `runs/eco-5.patch` and not applied.
-- The repair round's buffering path (new cells, the router again) ended in a clean route only in the
-  eco-5 probe. In eco-4 the router stopped on DRT-1231 at a scan_en pin that no change touched, and a
-  second call in the same session kept the stopped pass's 1,318 markers. eco-5 takes the tree's
-  non-default rules off before the router and reruns the round in a new session with that pin's net
-  rerouted.
+- No release run has judged route-7 with eco-6 yet: `make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout of commit f50f7df is the next step.
+- The round's first router session still stops on DRT-1231 at `u_repair.centre_sum[65]/SE`, a scan_en
+  pin that no change touches, and only the second session routes. The cause inside the router is not
+  known.
+- Hold at FF is +9.9 ps, the round's own margin of 10 ps, on a scan shift path
+  (`u_front.ops_height[0]` to `u_out.entry_data[164]/SI`). That leaves the 4 to 6 ps by which flat
+  timing at a top can read a block's hold worse, with about 4 ps to spare.
 
 The block is flat, so the flat timing across a hierarchy that the requirements ask of hierarchical
 designs does not apply. The project's own checks are `make scan-sim`, `make xcheck`, `make slvt-share`,
