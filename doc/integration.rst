@@ -5,25 +5,29 @@ The ACU is handed to chip integration as a flat hard macro, cell ``acu``, with o
 three AXI4-Stream ports and eight scan chains. The interface document specifies what is seen at the
 ports, and this page gives what the top level needs to place, power, clock and test the block.
 
-The block is signed off on its final layout (SIGNOFF PASS at signoff-5, release 1.0), and the acceptance
-of its views stays open, with 2 boundary checks of ``make accept`` beyond their bound, both on
-``s_dma_tdata[3]`` (see Views_). Every figure on this page comes from a run of the final routed layout and
-stands in a table that names the run. The runs are these:
+The block is signed off on its final layout, route-7 with the repair round eco-6 (SIGNOFF PASS in
+record-2), and the top level accepts its views (``make accept``, accept-5). Release 1.0 (commit b265f50)
+was built on the earlier layout, route-7 with eco-3. Every figure on this page comes from a run of the
+final routed layout and stands in a table that names the run. The runs are these:
 
 =======================  =========================================================================
 run                      what it is
 =======================  =========================================================================
-route-7 with eco-3       the routed layout with its repair round, built by ``make signoff`` from a
-                         clean checkout (commit 5d8fb3e, and again, equal, from commit b265f50),
-                         database ``build/flow/results/asap7/acu/eco/6_final.odb``, the database
-                         of every run below (``runs/route-7.rst``)
-signoff-5                the whole sign-off run on that database, with its own extraction, under
-                         ``--release`` (``runs/signoff-5.rst``)
-views on eco-3           ``make views`` on that database, which writes the hand-off set, committed
-                         in ``views/`` at commit b265f50
-clock-arrivals on eco-3  ``make clock-arrivals`` on that database and the SPEF of the views
-scan-sim on eco-3        ``make scan-sim`` on the final netlist of that database
-accept-4                 ``make accept`` on the views on eco-3 (``runs/accept-4.rst``)
+route-7 with eco-6       the routed layout with its repair round eco-6 (commit f50f7df), built by
+                         ``make eco`` on the base stages that ``make signoff`` built from clean
+                         checkouts of commits 5d8fb3e and b265f50. Its database
+                         ``build/flow/results/asap7/acu/eco/6_final.odb`` is the database of every
+                         run below (``runs/route-7.rst``, ``runs/eco-6.rst``)
+record-2                 the whole sign-off run on that database, with its own extraction, under
+                         ``--record``, 31 checks passed (``runs/eco-6.rst``)
+views on eco-6           ``make views`` on that database, which writes the hand-off set, committed
+                         in ``views/`` at commit f50f7df
+clock-arrivals on eco-6  ``make clock-arrivals`` on that database and the SPEF of the views
+scan-sim on eco-6        ``make scan-sim`` on the final netlist of that database
+accept-5                 ``make accept`` on the views on eco-6 (``runs/accept-5.rst``)
+session on record-2      OpenSTA sessions of one corner each on that database and the SPEF of
+                         record-2, with the kit's Liberty of the corner, the functional
+                         constraints and the clock propagated
 =======================  =========================================================================
 
 Outline and layers
@@ -56,7 +60,7 @@ The pin order within each edge is set by ``flow/acu/pins.tcl`` and frozen with t
 views`` writes it from the final database into ``acu_pins.csv`` in the hand-off folder: every signal
 port with its direction, edge, layer, centre along the edge and pin shape, in order of rising y on the
 west and east edges and of rising x on the north and south edges. The tables below give that file as
-the views on eco-3 wrote it, with the buses folded into one row each. Positions are pin centres in um
+the views on eco-6 wrote it, with the buses folded into one row each. Positions are pin centres in um
 from the origin.
 
 =====  =====  ==================================================  ========  ===  =======  =======  =====
@@ -105,7 +109,7 @@ Supplies
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid runs the kit's M1 and M2 rails under M5, M6 and
 M7 straps, and the M7 straps are the block's supply pins. ``make views`` lists them in
-``acu_supplies.csv`` in the hand-off folder, as the views on eco-3 wrote it:
+``acu_supplies.csv`` in the hand-off folder, as the views on eco-6 wrote it:
 
 ====  =====  ========  ======  =========  =========  ===========  ==========  ================
 net   layer  runs      straps  width      pitch      first x      last x      y extent
@@ -124,7 +128,7 @@ block's grid stops at M7 and carries no ring, no M8 and no pad connection of its
 The specification limits the static drop to 3% per rail, counted from the supply to the cell, and the
 drops of the top and of the block add. The block takes 1% of it, from its M7 straps to the cell rails,
 and the top keeps 2% for everything from its supply down to the straps, V7 included. A share of 1% is
-about 2.7 times the drop measured at signoff-5 (0.36%), which leaves room for the fakerams' power, an
+about 2.7 times the drop measured in record-2 (0.36%), which leaves room for the fakerams' power, an
 estimate, and for workloads with more activity than the bench's. The block's drop is computed with every M7
 strap fed along its whole length, so the drop along a strap between two of the top's M8 crossings is
 not in the block's figure and counts in the top's 2%. The block's own sign-off still holds it to the
@@ -133,10 +137,10 @@ full 3%, as its locked limits give.
 ==========================  ==================================================  =========
 figure                      value                                               run
 ==========================  ==================================================  =========
-static drop on ``VDD``      0.36% (2.55 mV) at (69.174, 75.87) um               signoff-5
-static drop on ``VSS``      0.34% (2.40 mV) at (61.452, 128.52) um              signoff-5
-supply of the analysis      0.7 V, ideal at every M7 strap                      signoff-5
-power                       95.7 mW at TT on the bench workload, fakerams       signoff-5
+static drop on ``VDD``      0.36% (2.55 mV) at (69.174, 75.87) um               record-2
+static drop on ``VSS``      0.34% (2.40 mV) at (61.452, 128.52) um              record-2
+supply of the analysis      0.7 V, ideal at every M7 strap                      record-2
+power                       95.7 mW at TT on the bench workload, fakerams       record-2
                             counted at 4 mW (256x128) and 1.5 mW (256x32)
 ==========================  ==================================================  =========
 
@@ -159,10 +163,10 @@ is the mean of each pin's earliest and latest arrival.
 ======  =========  ====  =============  ===========  =========  =============
 corner  sinks      pins  earliest (ps)  latest (ps)  mean (ps)  run
 ======  =========  ====  =============  ===========  =========  =============
-SS      flops      6901  231.8          283.7        257.3      views on eco-3
-SS      fakerams   10    200.8          233.8        213.8      views on eco-3
-FF      flops      6901  157.0          196.9        174.2      views on eco-3
-FF      fakerams   10    140.5          163.4        149.1      views on eco-3
+SS      flops      6901  233.7          285.6        258.9      views on eco-6
+SS      fakerams   10    203.3          235.8        215.0      views on eco-6
+FF      flops      6901  158.7          198.4        175.5      views on eco-6
+FF      fakerams   10    140.9          165.0        150.1      views on eco-6
 ======  =========  ====  =============  ===========  =========  =============
 
 ``make clock-arrivals`` measures the same tree per flop, on the SPEF of the views and without derates,
@@ -175,14 +179,14 @@ distribution by trunk region, the fakeram clock pins apart and the latest and ea
 corner  earliest    insertion,        flop skew  fakerams,       latest flop (region)            run
         early (ps)  latest late (ps)  (ps)       late (ps)
 ======  ==========  ================  =========  ==============  ==============================  ==============
-SS      252.8       305.3             52.5       230.5 to 255.3  ``u_rowbuf_0.hold_data[6]``     clock-arrivals
-                                                                 (``clk_region_8``)              on eco-3
-FF      165.1       205.0             40.0       154.0 to 171.6  ``u_repair.divide_state[575]``  clock-arrivals
-                                                                 (``clk_region_5``)              on eco-3
+SS      254.8       307.1             52.3       233.0 to 257.3  ``u_repair.divide_state[575]``  clock-arrivals
+                                                                 (``clk_region_5``)              on eco-6
+FF      166.7       206.6             39.9       154.4 to 173.1  ``u_repair.divide_state[575]``  clock-arrivals
+                                                                 (``clk_region_5``)              on eco-6
 ======  ==========  ================  =========  ==============  ==============================  ==============
 
-The earliest flops lie in ``clk_region_22`` at SS (``u_front.dropped_next``) and in ``clk_region_23`` at
-FF (``u_fetch.tap_lit[10]``).
+The earliest flops lie in ``clk_region_1`` at SS (``u_vecstore.hold_data[2]``) and in ``clk_region_23``
+at FF (``u_fetch.tap_lit[10]``), both from clock-arrivals on eco-6.
 
 To balance, the top clocks the registers that face the ACU's ports (the capture unit's, the DMA's and
 the ISP's) at the arrival of the top's clock at the ``clk`` pin plus the flops' mean from
@@ -231,53 +235,71 @@ budget. The flops on port paths lie within a window of the mean that the sign-of
 ======  =================  ==============  =========
 corner  mean arrival (ps)  port skew (ps)  run
 ======  =================  ==============  =========
-SS      278.9              18.1            signoff-5
-TT      217.5              16.9            signoff-5
-FF      182.6              16.8            signoff-5
+SS      280.6              17.7            record-2
+TT      218.9              17.2            record-2
+FF      183.8              17.1            record-2
 ======  =================  ==============  =========
 
 What the block leaves beyond the budgets is its own port slack, in ``func``:
 
-==================  ==========  ===================================================  =========
+==================  ==========  ===================================================  ===================
 check               slack (ps)  worst path                                           run
-==================  ==========  ===================================================  =========
-input setup at SS   +10.4       ``m_res_tready`` to ``u_out.entry_data[201]``        signoff-5
-output setup at SS  +131.7      ``u_front.s_lit_tready`` to ``s_lit_tready``         signoff-5
-input hold at FF    +3.3        ``s_lit_tdata[30]`` to ``u_front.buffer_beat[30]``   signoff-5
-output hold at FF   +42.2       ``u_linebuf_1.hold_data[23]`` to ``scan_out[7]``     signoff-5
-==================  ==========  ===================================================  =========
+==================  ==========  ===================================================  ===================
+input setup at SS   +11.4       ``m_res_tready`` to ``u_out.entry_data[201]``        record-2
+output setup at SS  +129.9      ``u_front.s_lit_tready`` to ``s_lit_tready``         record-2
+input hold at FF    +10.8       ``s_lit_tdata[8]`` to ``u_front.buffer_beat[158]``   session on record-2
+output hold at FF   +40.9       ``u_linebuf_1.hold_data[23]`` to ``scan_out[7]``     record-2
+==================  ==========  ===================================================  ===================
 
 The block's port timing was signed off with a BUFx4 driving every input and 10 fF on every output. Every
-signal port but ``clk`` meets a port buffer beside its pin (a BUFx4, for ``scan_en`` a BUFx12f): within 5
-um on the west, east and south edges, and up to 23.6 um on the north edge, where the DMA pins lie over
-the fakeram ``u_rowbuf_1`` and their buffers stand in the channel beside it. The timing models are
-written at the slew that this BUFx4 gives at each input pin with the pin's wire in the block (11.0 to
-50.7 ps at SS and 6.0 to 24.7 ps at FF on the views on eco-3), so their input constraints hold for a
-BUFx4 at the pin. A stronger or weaker driver, or another load, changes the port paths, and the models
-cover it only partly (see `What the views leave out`_).
+signal port but ``clk`` meets a port buffer near its pin (a BUFx4, for ``scan_en`` a BUFx12f). The table
+gives the largest distance from a pin's centre to the centre of its buffer on each edge (in x plus y),
+read from the database of route-7 with eco-6. The DMA pins lie over the fakeram ``u_rowbuf_1``, and
+their buffers stand in the channel beside it. The buffers of the three DMA nets whose wire detours over
+the fakeram stand where that wire leaves the fakeram's shadow instead.
+
+=================================  =====================  ======================  ==================
+ports                              largest distance (um)  at                      run
+=================================  =====================  ======================  ==================
+west edge                          4.8                    ``s_lit_tdata[22]``     route-7 with eco-6
+east edge                          4.7                    ``m_res_tdata[16]``     route-7 with eco-6
+south edge                         3.6                    ``scan_out[6]``         route-7 with eco-6
+north edge, in the channel         23.6                   ``s_dma_tdata[11]``     route-7 with eco-6
+north edge, detoured nets          42.3, 32.7 and 17.0    ``s_dma_tdata[3]``,     route-7 with eco-6
+                                                          ``[15]`` and ``[100]``
+=================================  =====================  ======================  ==================
+
+The timing models are written at the slew that this BUFx4 gives at each input pin with the pin's wire
+in the block (11.0 to 29.2 ps at SS and 6.0 to 15.0 ps at FF on the views on eco-6), so their input
+constraints hold for a BUFx4 at the pin. A stronger or weaker driver, or another load, changes the port
+paths, and the models cover it only partly (see `What the views leave out`_).
 
 Hold margin
 -----------
 
-Hold at FF is the block's thinnest margin. At every corner the worst hold path starts at an input port,
-``s_lit_tdata[30]``, so the top must hold ``s_lit_*`` until the block's mean clock arrival with margins of
-its own, because the block adds only the slack in the second row below. The last rows give the worst
-hold paths between two flops and into a fakeram at FF. The paths are read in an OpenSTA session on the
-database and the SPEF of signoff-5, with the kit's Liberty of the corner and the functional constraints.
+Hold at FF is the block's thinnest margin. At FF the worst hold path runs between two flops, on a scan
+input that is timed in ``func`` as well as in ``shift``. It ends at the endpoint that the repair round
+eco-6 left at its hold margin of 10 ps on its own estimate (``runs/eco-6.rst``). At SS and TT the worst
+hold paths start at lit inputs, and at FF the worst path from an input port lies only 0.9 ps above the
+block's worst. The top must therefore hold ``s_lit_*`` until the block's mean clock arrival with margins
+of its own, because the block adds only the slack in the fourth row below.
 
-=======================================  =============  =================================  =========
+=======================================  =============  =================================  ===================
 figure                                   slack (ps)     path                               run
-=======================================  =============  =================================  =========
-worst hold, both modes, at SS / TT       +11.8 / +10.6  at SS ``s_lit_tdata[30]`` to       signoff-5
-                                                        ``u_front.buffer_beat[30]``
-worst hold, both modes, at FF            +3.3           ``s_lit_tdata[30]`` to             signoff-5
-                                                        ``u_front.buffer_beat[30]``
-worst hold between two flops at FF       +4.8           ``u_rowbuf_4.hold_data[119]`` to   signoff-5
-                                                        ``u_rowbuf_4.hold_data[33]``
+=======================================  =============  =================================  ===================
+worst hold, both modes, at SS / TT       +21.5 / +17.2  at SS ``s_lit_tdata[32]`` to       record-2
+                                                        ``u_front.buffer_beat[182]``,
+                                                        at TT ``s_lit_tdata[8]`` to
+                                                        ``u_front.buffer_beat[158]``
+worst hold, both modes, at FF            +9.9           ``u_front.ops_height[0]`` to       record-2
+                                                        ``u_out.entry_data[164]``
                                                         (scan input)
-worst hold into a fakeram at FF          +11.7          ``u_strip.vs_wr_data[10]`` to      signoff-5
+worst hold between two flops at FF       +9.9           the path of the row above          session on record-2
+worst hold from an input port at FF      +10.8          ``s_lit_tdata[8]`` to              session on record-2
+                                                        ``u_front.buffer_beat[158]``
+worst hold into a fakeram at FF          +11.7          ``u_strip.vs_wr_data[10]`` to      session on record-2
                                                         ``u_vecstore.u_macro/wd_in[10]``
-=======================================  =============  =================================  =========
+=======================================  =============  =================================  ===================
 
 Flat timing at the top can read the block's hold a few ps worse than the block's own sign-off, since
 the top's driver and slew at ``clk`` and its derates differ from those of the block's constraints. The top
@@ -312,14 +334,14 @@ inverted at ``scan_out``.
 =====  ==============  ===============  =====  ============  =================
 chain  from            to               flops  end to end    run
 =====  ==============  ===============  =====  ============  =================
-0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-3
-1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-3
-2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-3
-3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-3
-4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-3
-5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-3
-6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-3
-7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-3
+0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-6
+1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-6
+2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-6
+3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-6
+4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-6
+5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-6
+6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-6
+7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-6
 =====  ==============  ===============  =====  ============  =================
 
 The scan shift simulation shifted every chain of the final netlist, with ``rst_n`` held high, and
@@ -444,27 +466,27 @@ The timing step gives every stream bit a stand-in flop for the capture unit, the
 ideally at the flops' mean arrival from ``insertion.txt``. Every input stand-in drives its pin through a
 BUFx4 placed at the pin, the driving cell of the constraints. The models are read with ``read_liberty
 -max`` and ``read_liberty -min`` as above, and neither view carries a derate. Run on the views on
-eco-3, every step but timing passed, and 2 of the 1,012 boundary checks lay beyond the bound, both at SS
-on one DMA input. Every port but the DMA inputs agrees within 0.3 ps, and every other DMA input within
-2.6 ps. The table gives the ports that differ by more than 2 ps, from ``boundary.csv`` in
-``build/accept``:
+eco-6, every step passed, and all 1,012 boundary checks lay within the bound. Every port but the DMA
+inputs agrees within 0.35 ps, and every DMA input within 2.11 ps. The table gives the ports that differ by
+more than 1.7 ps, from ``boundary.csv`` in ``build/accept``:
 
 ======================  ======  ==========================  =========================  ========
 port                    corner  setup, model - flat (ps)    hold, model - flat (ps)    run
 ======================  ======  ==========================  =========================  ========
-``s_dma_tdata[3]``      SS      -5.78                       +5.06                      accept-4
-``s_dma_tdata[3]``      FF      -4.08                       +3.83                      accept-4
-``s_dma_tdata[15]``     SS      -2.56                       +2.29                      accept-4
+``s_dma_tdata[3]``      SS      -2.02                       +2.11                      accept-5
+``s_dma_tdata[28]``     SS      -1.77                       +1.90                      accept-5
+``s_dma_tdata[15]``     SS      -1.71                       +1.84                      accept-5
+``s_dma_tdata[24]``     SS      -1.63                       +1.75                      accept-5
+``s_dma_tdata[3]``      FF      -1.70                       +1.75                      accept-5
 ======================  ======  ==========================  =========================  ========
 
-``s_dma_tdata[3]``'s pin lies over the fakeram ``u_rowbuf_1``, and its port buffer stands in the
-channel beside it, 23.3 um away, on a routed wire of 12.6 fF (the model's pin capacitance reads
-13.2 fF at SS). The models give the top's BUFx4 that wire as one capacitance, while flat timing sees its
-resistance behind the pin, so the models' setup is pessimistic there and their hold optimistic by about
-the same amount. Because the hold error at SS is larger than the bound, the top must time
-``s_dma_tdata[3]`` flat or keep 6 ps more hold margin on it. The run record is ``runs/accept-4.rst``.
-On route-6, whose port buffers stood up to 86 um from their pins, 8 checks lay beyond the bound at
-``s_lit_tdata[28]``, ``[30]`` and ``[32]``, up to 11.1 ps (``runs/accept-3.rst``).
+A Liberty input pin is one lumped capacitance, so the models give the top's BUFx4 a port net's wire as
+one load, while flat timing sees the wire's resistance behind the pin. The models' setup is therefore
+pessimistic at the DMA inputs and their hold optimistic by about the same amount, most on the longest
+DMA port net. That net is ``s_dma_tdata[3]``'s, and its pin lies over the fakeram ``u_rowbuf_1``. On
+route-7 with eco-6 its wire runs 43.6 um to the port buffer, which stands where the wire leaves the
+fakeram's shadow, 42.3 um from the pin. The SPEF of the views on eco-6 gives the net 5.65 fF, and their
+SS model gives the pin 6.17 fF. The run record is ``runs/accept-5.rst``.
 
 What the views leave out
 ------------------------
@@ -478,9 +500,9 @@ What the views leave out
 - Setup and hold constraints at the inputs are single values, written at the slew of a BUFx4 at each
   pin over the pin's wire in the block. Another driver, or a wire of the top ahead of the pin, gives
   another slew, which the models do not follow. A Liberty input pin has no wire model, so the top's
-  driver sees the block's wire as one capacitance, and at ``s_dma_tdata[3]`` the models stay beyond
-  the 5 ps bound of ``make accept``. The output arcs
-  are tables of load alone, and the models give no capacitance or slew limit on any pin.
+  driver sees the block's wire as one capacitance. At ``s_dma_tdata[3]``, the longest DMA port net, the
+  models differ from flat timing by up to 2.1 ps (see Views_). The output arcs are tables of load alone,
+  and the models give no capacitance or slew limit on any pin.
 - An early model differs from its late model in the output delay tables alone. Its output slews, input
   constraints and clock tree arcs are those of the late model. The pair was tried only with OpenSTA's
   ``read_liberty -min`` and ``-max``.

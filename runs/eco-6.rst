@@ -132,7 +132,11 @@ SLVT share                          8.89%               8.89%               8.89
 ``make accept``, checks over 5 ps   2                   1                   0 (largest 2.1 ps)
 ==================================  ==================  ==================  ==================
 
-Blank cells of eco-5 were not read in its record. ``make checks`` (four-state reset, SLVT share, scan
+Blank cells of eco-5 were not read in its record. The clock arrivals rose by 1.6 to 1.8 ps at every
+sink. The round's router did not touch the tree: the 1,583 clock nets have the same wire points in the
+two databases, and only their rule markers are gone. In the sign-off extraction 158 clock nets read
+more capacitance, the root net ``clk_root_clk`` 40.7 fF against 39.2 fF, which points to signal wires
+that the router moved beside them while it cleared its markers. Those wires were not listed. ``make checks`` (four-state reset, SLVT share, scan
 shift through all eight chains, clock arrivals) passed on eco-6; ``make accept`` on its committed views
 passed (runs/accept-5.rst).
 

@@ -63,4 +63,4 @@ Records: ``trial-synthesis.rst``, ``place-1.rst``, ``cts-1.rst``, ``gatesim-plac
 (place-9 to eco-2), ``signoff-4.rst``, ``accept-3.rst``, ``route-7.rst`` (place-10 to eco-3),
 ``accept-4.rst``, ``signoff-5.rst``, ``eco-4.rst`` (an extension of the repair round that is not
 committed), ``eco-5.rst`` (its probe, with ``eco-5.patch``), ``eco-6.rst`` (the round of the final layout, with
-record-2), ``accept-5.rst``. Slack from route-4 on is the sign-off command's, on its own extraction.
+record-2), ``accept-5.rst``, ``crop32-3.rst`` (the crop runs of record-2). Slack from route-4 on is the sign-off command's, on its own extraction.

@@ -41,7 +41,7 @@ views it wrote. record-2 is the whole sign-off run on it, under `--record`.
 | scan | shift at 100 MHz, eight chains | eight chains of 862 to 863 flops shift through on the final netlist (`make scan-sim`) | | scan-sim on eco-6 | met |
 | four-state reset | no unknown control output after reset | passes (`make xcheck`, in CI) | | CI | met |
 | bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; lines 100%, branches 99.76% (419 of 420); mutants 93.3% and 95% in control | | record-2 | met |
-| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-2.rst); 24 of 24 gatesim runs pass | | record-2 gatesim | met |
+| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-3.rst); 24 of 24 gatesim runs pass | | record-2 gatesim | met |
 | faults | each fault of the design caught | 16 of 16 (review findings R1 to R5, S1 to S4, T1, T2 and the own checks) | | record-2 | met |
 | hand-off views | the top level accepts them | pins, outline, routing, supply joins and timing pass; all 1,012 boundary checks within 5 ps (largest 2.1 ps, `s_dma_tdata[3]`) | 2.9 ps | accept-5 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff/pending` empty | | record-2 | met |
