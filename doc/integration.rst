@@ -6,9 +6,11 @@ three AXI4-Stream ports and eight scan chains. The interface document specifies 
 ports, and this page gives what the top level needs to place, power, clock and test the block.
 
 The block is signed off on its final layout, route-7 with the repair round eco-6 (SIGNOFF PASS in
-record-2), and the top level accepts its views (``make accept``, accept-5). Release 1.0 (commit b265f50)
-was built on the earlier layout, route-7 with eco-3. Every figure on this page comes from a run of the
-final routed layout and stands in a table that names the run. The runs are these:
+record-2), and the top level accepts its views (``make accept``, accept-5). This layout is release 1.1
+(commit f50f7df), whose release run from a clean checkout (signoff-6) gave the figures of record-2.
+Release 1.0 (commit b265f50) was built on the earlier layout, route-7 with eco-3. Every figure on this
+page comes from a run of the final routed layout and stands in a table that names the run. The runs
+are these:
 
 =======================  =========================================================================
 run                      what it is
@@ -20,6 +22,9 @@ route-7 with eco-6       the routed layout with its repair round eco-6 (commit f
                          run below (``runs/route-7.rst``, ``runs/eco-6.rst``)
 record-2                 the whole sign-off run on that database, with its own extraction, under
                          ``--record``, 31 checks passed (``runs/eco-6.rst``)
+signoff-6                ``make signoff`` under ``--release`` from a clean checkout of commit
+                         f50f7df, which rebuilt the same database, views, netlist and SPEF and gave
+                         the figures of record-2 (``runs/signoff-6.rst``)
 views on eco-6           ``make views`` on that database, which writes the hand-off set, committed
                          in ``views/`` at commit f50f7df
 clock-arrivals on eco-6  ``make clock-arrivals`` on that database and the SPEF of the views

@@ -19,14 +19,15 @@ reads the constraints with both corners loaded, and the input delays count from 
 for the mean clock arrival, so that was measured first, in sessions of their own on route-7 and the
 release run's parasitics:
 
-=====================================  ======================  =======================
-session                                reference pin at FF     ``buffer_beat[30]`` hold
-=====================================  ======================  =======================
-FF alone, as sign-off                  182.55 ps (mean 182.55)  +3.30 ps
-SS and FF, as the round                182.39 ps                +4.35 ps
-=====================================  ======================  =======================
+=======================  ========================  ========================
+session                  reference pin at FF       ``buffer_beat[30]`` hold
+=======================  ========================  ========================
+FF alone, as sign-off    182.55 ps (mean 182.55)   +3.30 ps
+SS and FF, as the round  182.39 ps                 +4.35 ps
+=======================  ========================  ========================
 
-The reference pin accounts for 0.2 ps, and the two-corner session for 1.05 ps more. A third session
+The two sessions differ by 1.05 ps on this endpoint, and the reference pin accounts for 0.2 ps of it,
+so neither explains the 6 ps of eco-5. A third session
 printed the path before and after ``repair_timing -hold -hold_margin 10``::
 
    before:  10.92   20.67   17.53  187.28 v input182/Y (BUFx4_ASAP7_75t_L)

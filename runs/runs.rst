@@ -50,6 +50,7 @@ eco-5        5a0ae95   sign-off    +9.9       0          +4.1 (FF)       0      
 eco-6        f50f7df   detail rt   +12.2      0          +10.0 (FF)      0         0       7,416        20 hold cells, 3 port buffers moved; kept
 record-2     f50f7df   sign-off    +11.4      0          +9.9 (FF)       0         0       7,416        --record on eco-6: PASS, 31; pending empty
 accept-5     f50f7df   views       n/a        n/a        n/a             n/a       n/a     n/a          1,012 of 1,012 boundary checks within 5 ps
+signoff-6    f50f7df   sign-off    +11.4      0          +9.9 (FF)       0         0       7,416        clean checkout, --release: PASS, 32; 1.1
 ===========  ========  ==========  =========  =========  ==============  ========  ======  ===========  =========================================
 
 Slack from cts-2 on is the flow's own after its repair, with estimated or global-route parasitics, and
@@ -63,4 +64,5 @@ Records: ``trial-synthesis.rst``, ``place-1.rst``, ``cts-1.rst``, ``gatesim-plac
 (place-9 to eco-2), ``signoff-4.rst``, ``accept-3.rst``, ``route-7.rst`` (place-10 to eco-3),
 ``accept-4.rst``, ``signoff-5.rst``, ``eco-4.rst`` (an extension of the repair round that is not
 committed), ``eco-5.rst`` (its probe, with ``eco-5.patch``), ``eco-6.rst`` (the round of the final layout, with
-record-2), ``accept-5.rst``, ``crop32-3.rst`` (the crop runs of record-2). Slack from route-4 on is the sign-off command's, on its own extraction.
+record-2), ``accept-5.rst``, ``crop32-3.rst`` (the crop runs of record-2),
+``signoff-6.rst``. Slack from route-4 on is the sign-off command's, on its own extraction.

@@ -10,19 +10,22 @@ must pass in 1 ms (2.3 Gpix/s).
 ![layout by unit](runs/layout_small.png)
 
 The layout above is route-7 with its repair round eco-6, the fakerams outlined and the standard cells
-coloured by unit (`make picture`; the large picture is `runs/layout.png`). It signs off with **SIGNOFF
-PASS** (record-2, 31 checks), the top level's acceptance of its views passes (`make accept`, accept-5),
-and `signoff/pending` is empty. **Release 1.0 is commit b265f50** (route-7 with eco-3, signoff-5).
+coloured by unit (`make picture`; the large picture is `runs/layout.png`). **Release 1.1 is commit
+f50f7df**: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt the layout and gave
+**SIGNOFF PASS** with every release bar (signoff-6, 32 checks), the top level's acceptance of the views
+passed (`make accept`, all 1,012 boundary checks within 5 ps), and `signoff/pending` is empty. Release
+1.0 was commit b265f50 (route-7 with eco-3, signoff-5).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and its commit. Timing is the sign-off
 command's, on its own extraction, with setup judged at SS (0.63 V, 100 C) and hold at FF, in `func` and
 `shift`, with 30 ps and 10 ps of uncertainty and the SDC's 5% derates. Figures that rest on the
-fakerams' typical-only model are estimates. The layout is route-7 with eco-6. Its stages up to the
-routed database are those that `make signoff` built from clean checkouts of commits 5d8fb3e and
-b265f50, and its repair round eco-6 ran as `make eco` in the working build of commit f50f7df, whose
-views it wrote. record-2 is the whole sign-off run on it, under `--record`.
+fakerams' typical-only model are estimates. The layout is route-7 with eco-6. Its repair round ran
+first as `make eco` in the working build of commit f50f7df, whose views it wrote, and record-2 is the
+whole sign-off run on that build, under `--record`. `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of f50f7df (signoff-6) rebuilt it with equal views, netlist and SPEF, and every figure of
+signoff-6 equals record-2's, the RTL simulation time aside.
 
 | target | limit | measured | margin | run | state |
 |---|---|---|---|---|---|
@@ -44,7 +47,7 @@ views it wrote. record-2 is the whole sign-off run on it, under `--record`.
 | gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2, back-pressure drawn from 0 to 50% every 256 edges: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-3.rst); 24 of 24 gatesim runs pass | | record-2 gatesim | met |
 | faults | each fault of the design caught | 16 of 16 (review findings R1 to R5, S1 to S4, T1, T2 and the own checks) | | record-2 | met |
 | hand-off views | the top level accepts them | pins, outline, routing, supply joins and timing pass; all 1,012 boundary checks within 5 ps (largest 2.1 ps, `s_dma_tdata[3]`) | 2.9 ps | accept-5 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff/pending` empty | | record-2 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 32 checks; `signoff/pending` empty | | signoff-6 | met |
 
 ## Building and testing
 
@@ -113,15 +116,15 @@ rules off before its router, and when the router stops on DRT-1231 it runs again
 the stopping pin's net rerouted (the flow change first tried in the eco-5 probe). Hold at FF went from
 +3.3 ps to +9.9 ps, setup at SS from +10.4 ps to +11.4 ps, and the top level's acceptance from 2
 boundary checks over 5 ps to none (accept-5, runs/accept-5.rst). The figures of record-2 are in
-`runs/signoff.csv`.
+`runs/signoff.csv`. The release run from a clean checkout of commit f50f7df (signoff-6,
+runs/signoff-6.rst) gave SIGNOFF PASS with all release bars, and `make signoff` ended with exit status
+0. That commit is release 1.1.
 
 Earlier passes closed the slew misses, the restitched scan chains, the faults, the hand-off views, the
 two demonstrations, the layout picture, the integration notes, the port buffers beside their pins
 (route-7) and release 1.0 (commit b265f50, route-7 with eco-3, signoff-5).
 
 Open:
-- No release run has judged route-7 with eco-6 yet: `make signoff SIGNOFF_ARGS=--release` from a
-  clean checkout of commit f50f7df is the next step.
 - The round's first router session still stops on DRT-1231 at `u_repair.centre_sum[65]/SE`, a scan_en
   pin that no change touches, and only the second session routes. The cause inside the router is not
   known.
