@@ -5,39 +5,37 @@ The ACU is handed to chip integration as a flat hard macro, cell ``acu``, with o
 three AXI4-Stream ports and eight scan chains. The interface document specifies what is seen at the
 ports, and this page gives what the top level needs to place, power, clock and test the block.
 
-The block is signed off on its final layout, route-7 with the repair round eco-6 (SIGNOFF PASS in
-record-2), and the top level accepts its views (``make accept``, accept-5). This layout is release 1.1
-(commit f50f7df), whose release run from a clean checkout (signoff-6) gave the figures of record-2.
-Release 1.0 (commit b265f50) was built on the earlier layout, route-7 with eco-3.
-
-The views in the hand-off folder are those of release 1.2's layout, route-9 with eco-8, on which the
-top level's acceptance passed (accept-6). The description of the clock and the test below is release
-1.2's, while the figure tables still give release 1.1's layout, as their run columns say. Release 1.2's
-figures are in runs/power-3.rst (insertion 319.1 ps and skew 60.7 ps at SS, 215.2 ps and 44.2 ps at FF,
-76.5 mW). The tables follow with the release run of 1.2. Every figure on this
-page comes from a run of the final routed layout and stands in a table that names the run. The runs
-are these:
+The block's final layout is route-9 with the repair round eco-8 (commit 3e31ddb), and the top level
+accepts its views (``make accept``, accept-6). The whole sign-off run on this layout (record-3) passed 30
+checks and failed only faults, on two fault scripts that did not fit the working build. With those
+scripts fixed, all 18 faults are caught on the same build (faults-3). This layout is release 1.2. Its
+release run from a clean checkout of commit b366ea0 (signoff-7) rebuilt it exactly and gave SIGNOFF
+PASS under ``--release`` with the figures of record-3. Release 1.1 (commit f50f7df, route-7
+with eco-6) and release 1.0 (commit b265f50, route-7 with eco-3) were built on earlier layouts. Every
+figure on this page comes from a run of the final routed layout and stands in a table that names the
+run. The runs are these:
 
 =======================  =========================================================================
 run                      what it is
 =======================  =========================================================================
-route-7 with eco-6       the routed layout with its repair round eco-6 (commit f50f7df), built by
-                         ``make eco`` on the base stages that ``make signoff`` built from clean
-                         checkouts of commits 5d8fb3e and b265f50. Its database
-                         ``build/flow/results/asap7/acu/eco/6_final.odb`` is the database of every
-                         run below (``runs/route-7.rst``, ``runs/eco-6.rst``)
-record-2                 the whole sign-off run on that database, with its own extraction, under
-                         ``--record``, 31 checks passed (``runs/eco-6.rst``)
-signoff-6                ``make signoff`` under ``--release`` from a clean checkout of commit
-                         f50f7df, which rebuilt the same database, views, netlist and SPEF and gave
-                         the figures of record-2 (``runs/signoff-6.rst``)
-views on eco-6           ``make views`` on that database, which writes the hand-off set, committed
-                         in ``views/`` at commit f50f7df
-clock-arrivals on eco-6  ``make clock-arrivals`` on that database and the SPEF of the views
-scan-sim on eco-6        ``make scan-sim`` on the final netlist of that database
-accept-5                 ``make accept`` on the views on eco-6 (``runs/accept-5.rst``)
-session on record-2      OpenSTA sessions of one corner each on that database and the SPEF of
-                         record-2, with the kit's Liberty of the corner, the functional
+route-9 with eco-8       the routed layout with its repair round eco-8 (commit 3e31ddb), built in
+                         the working build from synthesis on, with eco-8 run by ``make eco`` on
+                         the sign-off parasitics of route-9. Its database
+                         ``build/flow2/results/asap7/acu/eco/6_final.odb`` is the database of
+                         every run below (``runs/power-3.rst``)
+record-3                 the whole sign-off run on that database, with its own extraction, under
+                         ``--record``, 30 checks passed and faults failed on two fault scripts
+                         (``runs/power-3.rst``). Its figures are the sign-off figures on this page
+signoff-7                ``make signoff`` under ``--release`` from a clean checkout of commit
+                         b366ea0, which rebuilt the same database, views, netlist and SPEF and
+                         gave the figures of record-3 (``runs/signoff-7.rst``)
+views on eco-8           ``make views`` on that database, which writes the hand-off set, committed
+                         in ``views/`` at commit 6887237
+clock-arrivals on eco-8  ``make clock-arrivals`` on that database and the SPEF of the views
+scan-sim on eco-8        ``make scan-sim`` on the final netlist of that database
+accept-6                 ``make accept`` on the views on eco-8 (``runs/power-3.rst``)
+session on record-3      OpenSTA sessions of one corner each on that database and the SPEF of
+                         record-3, with the kit's Liberty of the corner, the functional
                          constraints and the clock propagated
 =======================  =========================================================================
 
@@ -71,7 +69,7 @@ The pin order within each edge is set by ``flow/acu/pins.tcl`` and frozen with t
 views`` writes it from the final database into ``acu_pins.csv`` in the hand-off folder: every signal
 port with its direction, edge, layer, centre along the edge and pin shape, in order of rising y on the
 west and east edges and of rising x on the north and south edges. The tables below give that file as
-the views on eco-6 wrote it, with the buses folded into one row each. Positions are pin centres in um
+the views on eco-8 wrote it, with the buses folded into one row each. Positions are pin centres in um
 from the origin.
 
 =====  =====  ==================================================  ========  ===  =======  =======  =====
@@ -120,7 +118,7 @@ Supplies
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid runs the kit's M1 and M2 rails under M5, M6 and
 M7 straps, and the M7 straps are the block's supply pins. ``make views`` lists them in
-``acu_supplies.csv`` in the hand-off folder, as the views on eco-6 wrote it:
+``acu_supplies.csv`` in the hand-off folder, as the views on eco-8 wrote it:
 
 ====  =====  ========  ======  =========  =========  ===========  ==========  ================
 net   layer  runs      straps  width      pitch      first x      last x      y extent
@@ -139,7 +137,7 @@ block's grid stops at M7 and carries no ring, no M8 and no pad connection of its
 The specification limits the static drop to 3% per rail, counted from the supply to the cell, and the
 drops of the top and of the block add. The block takes 1% of it, from its M7 straps to the cell rails,
 and the top keeps 2% for everything from its supply down to the straps, V7 included. A share of 1% is
-about 2.7 times the drop measured in record-2 (0.36%), which leaves room for the fakerams' power, an
+about 1.9 times the drop measured in record-3 (0.52%), which leaves room for the fakerams' power, an
 estimate, and for workloads with more activity than the bench's. The block's drop is computed with every M7
 strap fed along its whole length, so the drop along a strap between two of the top's M8 crossings is
 not in the block's figure and counts in the top's 2%. The block's own sign-off still holds it to the
@@ -148,12 +146,17 @@ full 3%, as its locked limits give.
 ==========================  ==================================================  =========
 figure                      value                                               run
 ==========================  ==================================================  =========
-static drop on ``VDD``      0.36% (2.55 mV) at (69.174, 75.87) um               record-2
-static drop on ``VSS``      0.34% (2.40 mV) at (61.452, 128.52) um              record-2
-supply of the analysis      0.7 V, ideal at every M7 strap                      record-2
-power                       95.7 mW at TT on the bench workload, fakerams       record-2
+static drop on ``VDD``      0.48% (3.39 mV) at (68.958, 128.25) um              record-3
+static drop on ``VSS``      0.52% (3.65 mV) at (68.958, 127.98) um              record-3
+supply of the analysis      0.7 V, ideal at every M7 strap                      record-3
+power                       76.5 mW at TT on the bench workload, fakerams       record-3
                             counted at 4 mW (256x128) and 1.5 mW (256x32)
 ==========================  ==================================================  =========
+
+The worst drop of both rails lies at the trunk buffer ``clk_quarter_10`` (a BUFx24), at the east end of
+a row that stops at a fakeram's edge. The clock stage of release 1.2 placed that buffer 7.5 um further
+east than release 1.1 did (x = 68.1 um against 60.6 um), onto the row's last sites, and the local drop
+rose with it while the average drop on ``VDD`` fell from 0.34 mV to 0.30 mV with the power.
 
 The power figure is that of the sign-off run, with the bench workload simulated on the final netlist.
 Each fakeram enters it twice: with its Liberty power, from the activity at its pins, and with the share
@@ -195,10 +198,10 @@ a gate is open.
 ======  =========  ====  =============  ===========  =========  =============
 corner  sinks      pins  earliest (ps)  latest (ps)  mean (ps)  run
 ======  =========  ====  =============  ===========  =========  =============
-SS      flops      6901  233.7          285.6        258.9      views on eco-6
-SS      fakerams   10    203.3          235.8        215.0      views on eco-6
-FF      flops      6901  158.7          198.4        175.5      views on eco-6
-FF      fakerams   10    140.9          165.0        150.1      views on eco-6
+SS      flops      6901  236.3          296.6        264.1      views on eco-8
+SS      fakerams   10    190.4          210.0        200.5      views on eco-8
+FF      flops      6901  162.6          206.7        182.1      views on eco-8
+FF      fakerams   10    131.2          148.3        140.9      views on eco-8
 ======  =========  ====  =============  ===========  =========  =============
 
 ``make clock-arrivals`` measures the same tree per flop, on the SPEF of the views and without derates,
@@ -211,14 +214,14 @@ distribution by trunk region, the fakeram clock pins apart and the latest and ea
 corner  earliest    insertion,        flop skew  fakerams,       latest flop (region)            run
         early (ps)  latest late (ps)  (ps)       late (ps)
 ======  ==========  ================  =========  ==============  ==============================  ==============
-SS      254.8       307.1             52.3       233.0 to 257.3  ``u_repair.divide_state[575]``  clock-arrivals
-                                                                 (``clk_region_5``)              on eco-6
-FF      166.7       206.6             39.9       154.4 to 173.1  ``u_repair.divide_state[575]``  clock-arrivals
-                                                                 (``clk_region_5``)              on eco-6
+SS      258.4       319.1             60.7       221.4 to 232.4  ``u_fetch.pick_lit[32]``        clock-arrivals
+                                                                 (``clk_region_7``)              on eco-8
+FF      171.0       215.2             44.2       145.8 to 156.8  ``u_fetch.pick_lit[15]``        clock-arrivals
+                                                                 (``clk_region_7``)              on eco-8
 ======  ==========  ================  =========  ==============  ==============================  ==============
 
-The earliest flops lie in ``clk_region_1`` at SS (``u_vecstore.hold_data[2]``) and in ``clk_region_23``
-at FF (``u_fetch.tap_lit[10]``), both from clock-arrivals on eco-6.
+The earliest flops lie in ``clk_region_10`` at SS (``u_linebuf_1.hold_data[11]``) and in
+``clk_region_16`` at FF (``g_lane[1].u_lane.out_pixel[0]``), both from clock-arrivals on eco-8.
 
 To balance, the top clocks the registers that face the ACU's ports (the capture unit's, the DMA's and
 the ISP's) at the arrival of the top's clock at the ``clk`` pin plus the flops' mean from
@@ -267,9 +270,9 @@ budget. The flops on port paths lie within a window of the mean that the sign-of
 ======  =================  ==============  =========
 corner  mean arrival (ps)  port skew (ps)  run
 ======  =================  ==============  =========
-SS      280.6              17.7            record-2
-TT      218.9              17.2            record-2
-FF      183.8              17.1            record-2
+SS      286.9              16.8            record-3
+TT      225.3              13.9            record-3
+FF      190.9              12.8            record-3
 ======  =================  ==============  =========
 
 What the block leaves beyond the budgets is its own port slack, in ``func``:
@@ -277,61 +280,63 @@ What the block leaves beyond the budgets is its own port slack, in ``func``:
 ==================  ==========  ===================================================  ===================
 check               slack (ps)  worst path                                           run
 ==================  ==========  ===================================================  ===================
-input setup at SS   +11.4       ``m_res_tready`` to ``u_out.entry_data[201]``        record-2
-output setup at SS  +129.9      ``u_front.s_lit_tready`` to ``s_lit_tready``         record-2
-input hold at FF    +10.8       ``s_lit_tdata[8]`` to ``u_front.buffer_beat[158]``   session on record-2
-output hold at FF   +40.9       ``u_linebuf_1.hold_data[23]`` to ``scan_out[7]``     record-2
+input setup at SS   +20.7       ``s_dma_tdata[1]`` to ``u_strip.buffer_beat[132]``   record-3
+output setup at SS  +112.8      ``u_front.s_lit_tready`` to ``s_lit_tready``         record-3
+input hold at FF    +10.7       ``s_lit_tdata[13]`` to ``u_front.buffer_beat[63]``   session on record-3
+output hold at FF   +45.1       ``u_out.m_res_tdata[36]`` to ``m_res_tdata[36]``     record-3
 ==================  ==========  ===================================================  ===================
 
 The block's port timing was signed off with a BUFx4 driving every input and 10 fF on every output. Every
-signal port but ``clk`` meets a port buffer near its pin (a BUFx4, for ``scan_en`` a BUFx12f). The table
-gives the largest distance from a pin's centre to the centre of its buffer on each edge (in x plus y),
-read from the database of route-7 with eco-6. The DMA pins lie over the fakeram ``u_rowbuf_1``, and
-their buffers stand in the channel beside it. The buffers of the three DMA nets whose wire detours over
-the fakeram stand where that wire leaves the fakeram's shadow instead.
+signal port but ``clk`` meets a port buffer near its pin (a BUFx4, in its SLVT flavour at ``m_res_tready``
+and ``s_dma_tvalid``, and a BUFx12f at ``scan_en``). The table gives the largest distance from a pin's
+centre to the centre of its buffer on each edge (in x plus y), read from the database of route-9 with
+eco-8. The DMA pins lie over the fakeram ``u_rowbuf_1``, and their buffers stand in the channel beside
+it. The buffers of the seven DMA nets whose wire detours over the fakeram (``s_dma_tdata[11]``,
+``[40]``, ``[53]``, ``[100]``, ``[112]``, ``[115]`` and ``[117]``) stand where that wire leaves the
+fakeram's shadow instead, 19.5 to 33.8 um from their pins.
 
 =================================  =====================  ======================  ==================
 ports                              largest distance (um)  at                      run
 =================================  =====================  ======================  ==================
-west edge                          4.8                    ``s_lit_tdata[22]``     route-7 with eco-6
-east edge                          4.7                    ``m_res_tdata[16]``     route-7 with eco-6
-south edge                         3.6                    ``scan_out[6]``         route-7 with eco-6
-north edge, in the channel         23.6                   ``s_dma_tdata[11]``     route-7 with eco-6
-north edge, detoured nets          42.3, 32.7 and 17.0    ``s_dma_tdata[3]``,     route-7 with eco-6
-                                                          ``[15]`` and ``[100]``
+west edge                          4.7                    ``s_lit_tready``        route-9 with eco-8
+east edge                          4.6                    ``m_res_tdata[19]``     route-9 with eco-8
+south edge                         3.5                    ``scan_out[3]``         route-9 with eco-8
+north edge, in the channel         24.1                   ``s_dma_tdata[1]``      route-9 with eco-8
+north edge, detoured nets          33.8                   ``s_dma_tdata[11]``     route-9 with eco-8
 =================================  =====================  ======================  ==================
 
 The timing models are written at the slew that this BUFx4 gives at each input pin with the pin's wire
-in the block (11.0 to 29.2 ps at SS and 6.0 to 15.0 ps at FF on the views on eco-6), so their input
+in the block (11.0 to 31.9 ps at SS and 6.0 to 16.3 ps at FF on the views on eco-8), so their input
 constraints hold for a BUFx4 at the pin. A stronger or weaker driver, or another load, changes the port
 paths, and the models cover it only partly (see `What the views leave out`_).
 
 Hold margin
 -----------
 
-Hold at FF is the block's thinnest margin. At FF the worst hold path runs between two flops, on a scan
-input that is timed in ``func`` as well as in ``shift``. It ends at the endpoint that the repair round
-eco-6 left at its hold margin of 10 ps on its own estimate (``runs/eco-6.rst``). At SS and TT the worst
-hold paths start at lit inputs, and at FF the worst path from an input port lies only 0.9 ps above the
+Hold at FF is the block's thinnest margin. At FF the worst hold path ends at a data input of the
+fakeram ``u_rowbuf_3`` and is timed in ``func`` only, because the fakerams have no clock in ``shift``. The
+repair round eco-8 left every hold endpoint above its hold margin of 10 ps on its own estimate
+(``runs/power-3.rst``), and sign-off reads this one 0.2 ps below it. The worst path between two flops
+ends on a scan input, which is timed in ``func`` as well as in ``shift``. At SS and TT the worst hold
+paths start at lit inputs, and at FF the worst path from an input port lies only 0.95 ps above the
 block's worst. The top must therefore hold ``s_lit_*`` until the block's mean clock arrival with margins
 of its own, because the block adds only the slack in the fourth row below.
 
-=======================================  =============  =================================  ===================
-figure                                   slack (ps)     path                               run
-=======================================  =============  =================================  ===================
-worst hold, both modes, at SS / TT       +21.5 / +17.2  at SS ``s_lit_tdata[32]`` to       record-2
-                                                        ``u_front.buffer_beat[182]``,
-                                                        at TT ``s_lit_tdata[8]`` to
-                                                        ``u_front.buffer_beat[158]``
-worst hold, both modes, at FF            +9.9           ``u_front.ops_height[0]`` to       record-2
-                                                        ``u_out.entry_data[164]``
+=======================================  =============  ========================================  ===================
+figure                                   slack (ps)     path                                      run
+=======================================  =============  ========================================  ===================
+worst hold, both modes, at SS / TT       +33.0 / +18.8  at both ``s_lit_tdata[1]`` to             record-3
+                                                        ``u_front.buffer_beat[151]``
+worst hold, both modes, at FF            +9.8           ``u_strip.rb_wr_data[40]`` to             record-3
+                                                        ``u_rowbuf_3.u_macro/wd_in[40]``
+                                                        (in ``func``)
+worst hold between two flops at FF       +10.2          ``u_repair.divide_state[240]`` to         session on record-3
+                                                        ``g_lane[0].u_lane.p3_interp_low[18]``
                                                         (scan input)
-worst hold between two flops at FF       +9.9           the path of the row above          session on record-2
-worst hold from an input port at FF      +10.8          ``s_lit_tdata[8]`` to              session on record-2
-                                                        ``u_front.buffer_beat[158]``
-worst hold into a fakeram at FF          +11.7          ``u_strip.vs_wr_data[10]`` to      session on record-2
-                                                        ``u_vecstore.u_macro/wd_in[10]``
-=======================================  =============  =================================  ===================
+worst hold from an input port at FF      +10.7          ``s_lit_tdata[13]`` to                    session on record-3
+                                                        ``u_front.buffer_beat[63]``
+worst hold into a fakeram at FF          +9.8           the path of the second row                record-3
+=======================================  =============  ========================================  ===================
 
 Flat timing at the top can read the block's hold a few ps worse than the block's own sign-off, since
 the top's driver and slew at ``clk`` and its derates differ from those of the block's constraints. The top
@@ -369,14 +374,14 @@ gives its input inverted at ``scan_out``.
 =====  ==============  ===============  =====  ============  =================
 chain  from            to               flops  end to end    run
 =====  ==============  ===============  =====  ============  =================
-0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-6
-1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-6
-2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-6
-3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-6
-4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-6
-5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-6
-6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-6
-7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-6
+0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-8
+1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-8
+2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-8
+3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-8
+4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-8
+5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-8
+6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-8
+7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-8
 =====  ==============  ===============  =====  ============  =================
 
 The scan shift simulation shifted every chain of the final netlist, with ``rst_n`` held high, and
@@ -504,27 +509,29 @@ The timing step gives every stream bit a stand-in flop for the capture unit, the
 ideally at the flops' mean arrival from ``insertion.txt``. Every input stand-in drives its pin through a
 BUFx4 placed at the pin, the driving cell of the constraints. The models are read with ``read_liberty
 -max`` and ``read_liberty -min`` as above, and neither view carries a derate. Run on the views on
-eco-6, every step passed, and all 1,012 boundary checks lay within the bound. Every port but the DMA
-inputs agrees within 0.35 ps, and every DMA input within 2.11 ps. The table gives the ports that differ by
-more than 1.7 ps, from ``boundary.csv`` in ``build/accept``:
+eco-8, every step passed, and all 1,012 boundary checks lay within the bound. Every port but the DMA
+inputs agrees within 0.45 ps, and every DMA input within 2.16 ps. The table gives the ports that differ by
+more than 1.6 ps, from ``boundary.csv`` in ``build/accept``:
 
 ======================  ======  ==========================  =========================  ========
 port                    corner  setup, model - flat (ps)    hold, model - flat (ps)    run
 ======================  ======  ==========================  =========================  ========
-``s_dma_tdata[3]``      SS      -2.02                       +2.11                      accept-5
-``s_dma_tdata[28]``     SS      -1.77                       +1.90                      accept-5
-``s_dma_tdata[15]``     SS      -1.71                       +1.84                      accept-5
-``s_dma_tdata[24]``     SS      -1.63                       +1.75                      accept-5
-``s_dma_tdata[3]``      FF      -1.70                       +1.75                      accept-5
+``s_dma_tdata[0]``      SS      -2.06                       +2.16                      accept-6
+``s_dma_tdata[3]``      SS      -1.80                       +1.91                      accept-6
+``s_dma_tdata[37]``     SS      -1.55                       +1.66                      accept-6
+``s_dma_tdata[42]``     SS      -1.56                       +1.66                      accept-6
+``s_dma_tdata[11]``     SS      -1.50                       +1.65                      accept-6
+``s_dma_tdata[29]``     SS      -1.45                       +1.61                      accept-6
+``s_dma_tdata[0]``      FF      -1.64                       +1.26                      accept-6
 ======================  ======  ==========================  =========================  ========
 
 A Liberty input pin is one lumped capacitance, so the models give the top's BUFx4 a port net's wire as
 one load, while flat timing sees the wire's resistance behind the pin. The models' setup is therefore
 pessimistic at the DMA inputs and their hold optimistic by about the same amount, most on the longest
-DMA port net. That net is ``s_dma_tdata[3]``'s, and its pin lies over the fakeram ``u_rowbuf_1``. On
-route-7 with eco-6 its wire runs 43.6 um to the port buffer, which stands where the wire leaves the
-fakeram's shadow, 42.3 um from the pin. The SPEF of the views on eco-6 gives the net 5.65 fF, and their
-SS model gives the pin 6.17 fF. The run record is ``runs/accept-5.rst``.
+DMA port net. That net is ``s_dma_tdata[0]``'s, and its pin lies over the fakeram ``u_rowbuf_1``. On
+route-9 with eco-8 its wire runs 36.9 um to the port buffer, which stands in the channel beside the
+fakeram, 23.3 um from the pin. The SPEF of the views on eco-8 gives the net 6.93 fF, and their SS model
+gives the pin 7.45 fF. accept-6 is recorded in ``runs/power-3.rst``.
 
 What the views leave out
 ------------------------
@@ -538,8 +545,8 @@ What the views leave out
 - Setup and hold constraints at the inputs are single values, written at the slew of a BUFx4 at each
   pin over the pin's wire in the block. Another driver, or a wire of the top ahead of the pin, gives
   another slew, which the models do not follow. A Liberty input pin has no wire model, so the top's
-  driver sees the block's wire as one capacitance. At ``s_dma_tdata[3]``, the longest DMA port net, the
-  models differ from flat timing by up to 2.1 ps (see Views_). The output arcs are tables of load alone,
+  driver sees the block's wire as one capacitance. At ``s_dma_tdata[0]``, the longest DMA port net, the
+  models differ from flat timing by up to 2.2 ps (see Views_). The output arcs are tables of load alone,
   and the models give no capacitance or slew limit on any pin.
 - An early model differs from its late model in the output delay tables alone. Its output slews, input
   constraints and clock tree arcs are those of the late model. The pair was tried only with OpenSTA's

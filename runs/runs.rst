@@ -66,6 +66,7 @@ eco-8        3e31ddb   detail rt   +10.3      0          +10.1 (FF)      0      
 record-3     3e31ddb   sign-off    +10.2      0          +9.8 (FF)       0         0       7,341        76.5 mW; FAIL on 2 fault scripts; csv
 accept-6     3e31ddb   views       n/a        n/a        n/a             n/a       n/a     n/a          1,012 of 1,012 boundary checks within 5 ps
 faults-3     6887237   sign-off    n/a        n/a        n/a             n/a       n/a     n/a          --only faults on eco-8: 18 of 18
+signoff-7    b366ea0   sign-off    +10.2      0          +9.8 (FF)       0         0       7,341        clean checkout, --release: PASS, 32; 1.2
 ===========  ========  ==========  =========  =========  ==============  ========  ======  ===========  =========================================
 
 Slack from cts-2 on is the flow's own after its repair, with estimated or global-route parasitics, and
@@ -82,5 +83,5 @@ committed), ``eco-5.rst`` (its probe, with ``eco-5.patch``), ``eco-6.rst`` (the 
 record-2), ``accept-5.rst``, ``crop32-3.rst`` (the crop runs of record-2),
 ``signoff-6.rst``, ``cts-4.rst`` (the fakeram gates and the leaf candidates of release 1.2, with
 cts-5), ``power-1.rst`` and ``power-2.rst`` (the two levers), ``power-3.rst`` (route-9, eco-8,
-record-3 and accept-6), ``crop32-4.rst`` (the crop runs of record-3). Slack
+record-3 and accept-6), ``crop32-4.rst`` (the crop runs of record-3), ``signoff-7.rst`` (the release run of 1.2). Slack
 at the clock stage in cts-4 comes before the repair after global routing. Slack from route-4 on is the sign-off command's, on its own extraction.

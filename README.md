@@ -12,11 +12,11 @@ must pass in 1 ms (2.3 Gpix/s).
 The layout above is route-9 with its repair round eco-8, the fakerams outlined and the standard cells
 coloured by unit (`make picture`; the large picture is `runs/layout.png`). It is the layout of release
 1.2, which gates each fakeram's clock by its access and sizes the clock tree's leaf level for power:
-the whole sign-off run on it (record-3) reads 76.5 mW on the bench workload, against 95.7 mW for
-release 1.1 and the goal of 80 mW. Release 1.2 is not released yet: its run from a clean checkout under
-`--release` has not been made. record-3's faults check failed on two fault scripts that did not fit
-the working build; after their fix all 18 faults are caught (see Status). **Release 1.1 is commit f50f7df** (route-7 with
-eco-6, signoff-6, SIGNOFF PASS under `--release`, 32 checks), and release 1.0 was commit b265f50.
+the whole sign-off run on it reads 76.5 mW on the bench workload, against 95.7 mW for release 1.1 and
+the goal of 80 mW. **Release 1.2 is commit b366ea0**: `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of it rebuilt this layout and its views exactly and gave SIGNOFF PASS with 32 checks and
+nothing pending (signoff-7, runs/signoff-7.rst). Release 1.1 was commit f50f7df (route-7 with eco-6,
+signoff-6), and release 1.0 was commit b265f50.
 
 ## Targets and results
 
@@ -25,12 +25,13 @@ command's, on its own extraction, with setup judged at SS (0.63 V, 100 C) and ho
 `shift`, with 30 ps and 10 ps of uncertainty and the SDC's 5% derates. Figures that rest on the
 fakerams' typical-only model are estimates. The layout is route-9 with eco-8, built from commit
 3e31ddb in the working build (runs/power-3.rst), and record-3 is the whole sign-off run on it under
-`--record`. Release 1.1's figures are in runs/signoff-6.rst.
+`--record`. The release run signoff-7 (commit b366ea0) rebuilt the same layout from a clean checkout,
+and all its figures equal record-3's. Release 1.1's figures are in runs/signoff-6.rst.
 
 | target | limit | measured | margin | run | state |
 |---|---|---|---|---|---|
-| clock | 1.0 GHz; setup at SS at least +10 ps, hold at FF at least +8 ps (release 1.2) | setup +10.2 ps at SS (+108.4 TT, +147.4 FF); hold +9.8 ps at FF (+33.0 SS, +18.8 TT); shift +631.4 ps and +10.2 ps | 0.2 ps setup, 1.8 ps hold | record-3 | met |
-| power | at most 80 mW on the bench workload at TT (goal of release 1.2) | release 1.2: 76.5 mW (record-3, commit 3e31ddb); release 1.1: 95.7 mW (record-2 and signoff-6, commit f50f7df) | 3.5 mW | record-3 | met |
+| clock | 1.0 GHz; setup at SS at least +10 ps, hold at FF at least +8 ps (release 1.2) | setup +10.2 ps at SS (+108.4 TT, +147.4 FF); hold +9.8 ps at FF (+33.0 SS, +18.8 TT); shift +631.4 ps and +10.2 ps | 0.2 ps setup, 1.8 ps hold | record-3, signoff-7 | met |
+| power | at most 80 mW on the bench workload at TT (goal of release 1.2) | release 1.2: 76.5 mW (record-3 and signoff-7, commit b366ea0); release 1.1: 95.7 mW (record-2 and signoff-6, commit f50f7df) | 3.5 mW | record-3, signoff-7 | met |
 | throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | record-3 bench | met |
 | lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,464 cells after synthesis, 45,178 logic cells | | record-3 | met |
 | port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (286.9 ps at SS, port skew 16.8 ps of 50); slack and clocks pass | 33.2 ps port skew | record-3 | met |
@@ -46,9 +47,9 @@ fakerams' typical-only model are estimates. The layout is route-9 with eco-8, bu
 | four-state reset | no unknown control output after reset | passes (`make xcheck`, in CI) | | CI | met |
 | bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; mutants 93.3% and 95% in control (survivors 13, 16, 91) | | record-3 | met |
 | gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-4.rst); 24 of 24 gatesim runs pass | | record-3 gatesim | met |
-| faults | each fault of the design caught | 18 of 18 after two fault scripts were fixed (`signoff run --only faults` on eco-8, faults-3); record-3 had 16 of 18, see Status | | faults-3 | met |
+| faults | each fault of the design caught | 18 of 18 (signoff-7; also faults-3 on the working build); record-3 had 16 of 18, see Status | | signoff-7 | met |
 | hand-off views | the top level accepts them | pins, outline, routing, supply joins and timing pass; all 1,012 boundary checks within 5 ps (largest 2.2 ps, `s_dma_tdata[0]`) | 2.8 ps | accept on eco-8 | met |
-| sign-off | SIGNOFF PASS | record-3: SIGNOFF FAIL on faults alone (30 checks passed); the release run of 1.2 from a clean checkout is still to be made | | record-3 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` from a clean checkout of b366ea0, 32 checks, nothing pending, rebuilt 11 of 11 (record-3 had failed on two fault scripts alone) | | signoff-7 | met |
 
 ## Building and testing
 
@@ -125,16 +126,22 @@ of 34 regions lacks, and `s3_turned_macro` planted the turned macro in the build
 floorplan check read the default build. Both are fixed (the late-branch fault takes the region buffer
 with the most loads, and `make check-floorplan` reads `FLOW_WORK`), and `signoff run --only faults` on
 the same build then passed 18 of 18 (faults-3). `runs/signoff.csv` holds record-3's
-figures. `make checks` and `make accept` passed on eco-8. Release 1.1 stays buildable from its
-commit f50f7df.
+figures. `make checks` and `make accept` passed on eco-8.
+
+The release run signoff-7, `make signoff CORES=12 SIGNOFF_ARGS=--release` from a clean checkout of
+commit b366ea0 with an empty home folder, took 2 h 54 min and ended with exit status 0. It rebuilt
+route-9 and eco-8 line for line, and its views, GDS, netlists and SPEF are equal byte for byte to the
+committed views and the working build. The second sign-off run gave SIGNOFF PASS with 32 checks
+(faults 18 of 18, record 17 of 17), and `make checks` and `make accept` passed in the same run.
+Release 1.1 stays buildable from its commit f50f7df.
 
 Open:
-- Release 1.2 needs its run from a clean checkout, `make signoff SIGNOFF_ARGS=--release`, with the
-  fault fixes in. Until then release 1.1 is the released block.
 - Setup at SS is +10.2 ps against the bar of +10 ps. The round's swaps stop at +10.28 ps on a lane
   path (`u_front.ops_ratio[5]` to `g_lane[3].u_lane.p3_smallest_low[18]`).
-- Static IR drop rose from 0.36% to 0.48% on VDD (0.52% on VSS) although the power fell. The cause was
-  not looked into.
+- Static IR drop rose from 0.36% to 0.48% on VDD (0.52% on VSS) although the power fell, while the
+  average drop fell. The worst point of both rails is the trunk buffer `clk_quarter_10` (BUFx24), which
+  the clock stage now places 7.5 um further east, on the last sites of a row that ends at a fakeram.
+  It is 2.5 points inside the bar, and the buffer was not moved.
 - In simulation the kit's fakeram keeps its word while its clock is stopped, so the bench no longer
   depends on the wrappers' hold register. `make macro-hold-sim` runs the bench with a fakeram model
   that loses its word, and fault `r2_hold_bypassed` is caught only by it.
