@@ -163,7 +163,7 @@ smallest tap     ``Um = min(U00, U10, U01, U11)``
 scale            ``S = (Ui * ratio + 2048) >> 12`` and ``Sm = (Um * ratio + 2048) >> 12``, both 16-bit
 residual         ``r = L - S``. If ``r < -noise_low``, motion is set and ``r = L - Sm``
 offset           ``result = sat12(r - ((off + 8) >>> 4))``, with ``off`` the lane's tracker before this pixel
-tracker update   if there is no motion and ``-noise_low <= r <= noise_high``, ``off = off + (((r << 4) - off) >>> 4)``
+tracker update   if there is no motion and ``-noise_low <= r <= noise_high``, ``off = off + (((r << 4) - off + 8) >>> 4)``
 clipped          ``r - ((off + 8) >>> 4)`` is below 0 or above 4095
 saturated        ``L >= sat_level``
 ===============  ==================================================================================

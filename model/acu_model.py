@@ -124,7 +124,7 @@ def residual(lit, scaled, scaled_min, noise_low):
 
 def track(offset, r, motion, noise_low, noise_high):
     if not motion and -noise_low <= r <= noise_high:
-        return offset + (((r << 4) - offset) >> 4)
+        return offset + (((r << 4) - offset + 8) >> 4)
     return offset
 
 

@@ -67,7 +67,7 @@ def direct_words(ops, lit, unlit, vectors, lanes):
             lane = lane_of_position[x % 8]
             cancelled = r - round_half_up(offsets[lane])
             if not motion and -ops.noise_low <= r <= ops.noise_high:
-                offsets[lane] += Fraction(math.floor(r - offsets[lane]), 16)
+                offsets[lane] += Fraction(round_half_up(r - offsets[lane]), 16)
             pixel_row.append(min(max(cancelled, 0), 4095))
             flag_row.append((motion, value >= ops.sat_level, not 0 <= cancelled <= 4095))
         pixels.append(pixel_row)
@@ -254,10 +254,34 @@ def test_tracker_direct_formula():
             updated = m.track(offset, r, motion, low, high)
             if not motion and -low <= r <= high:
                 assert -(1 << 17) <= (r << 4) - offset < 1 << 17
-                direct += Fraction(math.floor(r - direct), 16)
+                direct += Fraction(round_half_up(r - direct), 16)
             offset = updated
             assert offset == direct * 16
             assert -(1 << 16) <= offset < 1 << 16
+
+
+def test_tracker_settles_on_a_steady_residual():
+    # ratio 0 and lit pixels of 1 give r = 1 at every pixel, with no motion and every pixel updating
+    offset = 0
+    seen = []
+    for _ in range(12):
+        seen.append(offset)
+        offset = m.track(offset, 1, False, 0, 1)
+    assert seen == [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 9, 9]
+
+    rng = random.Random(35)
+    ops = m.Operands(height=2, ratio=0, tag=0x35, noise_low=0, noise_high=1, sat_level=4095)
+    lit = [[1] * m.COLUMNS for _ in range(2)]
+    unlit = [[rng.randint(0, 4095) for _ in range(m.COLUMNS)] for _ in range(2)]
+    vectors = [[(0, 0)] * m.BLOCKS]
+    lit_beats, dma_beats = m.encode_subframe(ops, lit, unlit, vectors)
+    for lanes, first_zero in ((4, 32), (3, 22)):
+        results, _ = m.expected_results(lit_beats, dma_beats, lanes)
+        words = beat_words(results[2:-2])
+        assert words[0][:first_zero] == [0x0001] * first_zero
+        assert words[0][first_zero] == 0x0000
+        assert words[1] == [0x0000] * m.COLUMNS
+        assert status_fields(results[-2:])["counts"] == [0, 0, 0, 0]
 
 
 def test_lane_columns():

@@ -208,8 +208,9 @@ module acu_lane
   logic signed [16:0] offset_next;
   logic               offset_clear;
 
+  // the update rounds half up: off + ((r * 16 - off + 8) >>> 4); the 18-bit difference holds the added 8
   assign offset_target = 18'(p5_residual) <<< 4;
-  assign offset_difference = offset_target - 18'(offset);
+  assign offset_difference = offset_target - 18'(offset) + 18'sd8;
   assign offset_next = offset + 17'(offset_difference >>> 4);
 
   // the clear takes effect as the subframe's first pixel enters stage 5, so that pixel sees zero
