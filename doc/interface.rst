@@ -96,7 +96,7 @@ pixel row               ``2'b00``   240     container ``k`` of beat ``j`` (bits 
 ``s_dma_tlast`` is 1 on the last beat of each vector group and pixel row, and on the header. Bits 15:12
 of a pixel container are ignored. A vector is ``{dy[7:0], dx[7:0]}``, each two's complement in quarter
 pixels, and it applies to the 8x8 block of the lit subframe at block column ``8j+k`` of its block row.
-``s_dma_tuser[1]`` marks a header whatever the value of bit 0.
+``s_dma_tuser[1]`` marks a header whatever the value of bit 0, and such a header is no fault.
 
 Result stream
 -------------
@@ -182,8 +182,9 @@ Saturation repair
 A pixel whose saturated flag is set takes the mean of those of its eight neighbours that lie inside the
 subframe and are not saturated. The neighbours' values are their cancelled results before repair. With
 ``n`` such neighbours and their sum ``s``, the result is ``(2s + n) / (2n)`` (integer division) and the
-repaired flag is set. With ``n`` = 0 the cancelled result stays and only the saturated flag is set. The
-motion and clipped flags of a repaired pixel are those of its cancelled value.
+repaired flag is set. With ``n`` = 0 the cancelled word stays, its motion and clipped flags included,
+and the saturated flag is set. The motion and clipped flags of a repaired pixel are those of its
+cancelled value.
 
 Subframe pairing
 ----------------
@@ -202,8 +203,8 @@ issued its reads. Then the tags are compared, modulo 256, with ``d = (lit tag - 
 
 A discarded subframe gives no result rows and no status packet. The ``dropped`` bit is set in the status
 packet of the next subframe that starts. Beats discarded by this rule are not faults and set no other
-bit. After any number of lost, late or extra subframes on either side, the next
-pair with equal tags is processed normally.
+bit. After lost, late or extra subframes on either side, the next pair with equal tags is processed
+normally, provided that the two sides stay fewer than 128 subframes apart.
 
 Lit row ``y`` is processed once unlit row ``min(y+3, height-1)`` and the vectors of block row ``y/8``
 are held. Lit row 0 also waits until the previous subframe's status packet has been sent into the output
@@ -236,7 +237,8 @@ fault                                                 response
 lit row ends early (``tlast`` before beat 479)        the row is completed with pixels of value 0
 lit row too long (no ``tlast`` on beat 479)           beat 479 ends the row. Later beats are discarded up to ``tlast`` or a
                                                       ``tuser`` beat. Within the subframe the discard sets ``lit_error``, and after
-                                                      the last row it lies outside the subframe
+                                                      the last row it lies outside the subframe. The missing ``tlast`` sets no bit
+                                                      of its own
 configuration beat within the rows of a subframe      the remaining rows are completed with 0, then the packet starts the next subframe
 configuration packet not two beats, or ``height``     the packet is discarded. A pixel beat before its ``tlast``
 outside 1 to 1200                                     ends the packet and is then discarded too
@@ -244,7 +246,7 @@ pixel beat where a configuration packet is expected   discarded
 DMA row or vector group ends early                    the remaining words of that row or group are not written
 DMA row or vector group too long                      its last beat ends it. Later beats are discarded up to ``tlast`` or a header.
                                                       Within the subframe the discard sets ``dma_error``, and after the last row it
-                                                      lies outside the subframe
+                                                      lies outside the subframe. The missing ``tlast`` sets no bit of its own
 header within the rows of a subframe                  the remaining rows are taken as loaded, then the header starts the next subframe.
                                                       The ``tlast`` of a header is not checked
 ``tuser[0]`` that disagrees with the expected beat    the beat is taken as the expected kind
