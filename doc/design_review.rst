@@ -174,20 +174,20 @@ P5    serious   A clock power estimate without the workload's    The workload's 
 The check of P4 was first run on the placed database of the gated RTL. It counted no edge at any of
 the ten fakeram clock pins in shift, and with the test pin of row buffer 3's gate moved to ``scan_en``
 it counted 2,589 edges there and failed. The clock-stage record of P1, P2, P3 and P5 is
-``runs/cts-4.rst``. On the final layout, route-9 with eco-8, the covering runs gave these figures:
+``runs/cts-4.rst``. On the final layout, route-10 with eco-9, the covering runs gave these figures:
 
 ====  ==================================================================  ==========================
 id    figure on the final layout                                          run
 ====  ==================================================================  ==========================
-P1    fakerams ahead of the flops' mean by 63.6 ps at SS and 41.2 ps at   views on eco-8
+P1    fakerams ahead of the flops' mean by 56.0 ps at SS and 33.1 ps at   views on eco-9
       FF (release 1.1: 43.9 and 25.4 ps)                                  (``insertion.txt``)
-P2    hold at FF into the fakeram pins at least +9.8 ps                   record-3
-      (``u_rowbuf_3``, ``wd_in[40]``); setup at SS at the wrapper
-      gates' enables at least +347.8 ps (``u_vecstore``, from
+P2    hold at FF into the fakeram pins at least +10.0 ps                  record-4
+      (``u_vecstore``, ``wd_in[9]``); setup at SS at the wrapper
+      gates' enables at least +245.7 ps (``u_vecstore``, from
       ``u_out.freeze``)
-P3    input setup at SS +20.7 ps (``s_dma_tdata[1]``), input hold at FF   record-3 and a session of
-      +10.7 ps (``s_lit_tdata[13]``), hold at FF on a scan input          one corner on its SPEF
+P3    input setup at SS +35.8 ps (``m_res_tready``), input hold at FF     record-4 and a session of
+      +11.2 ps (``s_lit_tdata[34]``), hold at FF on a scan input          one corner on its SPEF
       +10.2 ps
-P4    no fakeram clock edge in shift at any of the ten pins               scan-sim on eco-8
+P4    no fakeram clock edge in shift at any of the ten pins               scan-sim on eco-9
 P5    clock power of the leaf candidates at the workload's duties         ``runs/cts-4.rst``
 ====  ==================================================================  ==========================

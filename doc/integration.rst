@@ -5,37 +5,33 @@ The ACU is handed to chip integration as a flat hard macro, cell ``acu``, with o
 three AXI4-Stream ports and eight scan chains. The interface document specifies what is seen at the
 ports, and this page gives what the top level needs to place, power, clock and test the block.
 
-The block's final layout is route-9 with the repair round eco-8 (commit 3e31ddb), and the top level
-accepts its views (``make accept``, accept-6). The whole sign-off run on this layout (record-3) passed 30
-checks and failed only faults, on two fault scripts that did not fit the working build. With those
-scripts fixed, all 18 faults are caught on the same build (faults-3). This layout is release 1.2. Its
-release run from a clean checkout of commit b366ea0 (signoff-7) rebuilt it exactly and gave SIGNOFF
-PASS under ``--release`` with the figures of record-3. Release 1.1 (commit f50f7df, route-7
-with eco-6) and release 1.0 (commit b265f50, route-7 with eco-3) were built on earlier layouts. Every
-figure on this page comes from a run of the final routed layout and stands in a table that names the
-run. The runs are these:
+The block's final layout is route-10 with the repair round eco-9, built from synthesis on in a build
+from a clean checkout of commit f2de6cf, and the top level accepts its views (``make accept``,
+accept-7). This layout is release 1.3. The whole sign-off run on it (record-4) gave SIGNOFF PASS with 31
+checks. Release 1.2 (commit b366ea0, route-9 with eco-8), release 1.1 (commit f50f7df, route-7 with
+eco-6) and release 1.0 (commit b265f50, route-7 with eco-3) were built on earlier layouts. Every figure
+on this page comes from a run of the final routed layout and stands in a table that names the run. The
+runs are these:
 
 =======================  =========================================================================
 run                      what it is
 =======================  =========================================================================
-route-9 with eco-8       the routed layout with its repair round eco-8 (commit 3e31ddb), built in
-                         the working build from synthesis on, with eco-8 run by ``make eco`` on
-                         the sign-off parasitics of route-9. Its database
-                         ``build/flow2/results/asap7/acu/eco/6_final.odb`` is the database of
-                         every run below (``runs/power-3.rst``)
-record-3                 the whole sign-off run on that database, with its own extraction, under
-                         ``--record``, 30 checks passed and faults failed on two fault scripts
-                         (``runs/power-3.rst``). Its figures are the sign-off figures on this page
-signoff-7                ``make signoff`` under ``--release`` from a clean checkout of commit
-                         b366ea0, which rebuilt the same database, views, netlist and SPEF and
-                         gave the figures of record-3 (``runs/signoff-7.rst``)
-views on eco-8           ``make views`` on that database, which writes the hand-off set, committed
-                         in ``views/`` at commit 6887237
-clock-arrivals on eco-8  ``make clock-arrivals`` on that database and the SPEF of the views
-scan-sim on eco-8        ``make scan-sim`` on the final netlist of that database
-accept-6                 ``make accept`` on the views on eco-8 (``runs/power-3.rst``)
-session on record-3      OpenSTA sessions of one corner each on that database and the SPEF of
-                         record-3, with the kit's Liberty of the corner, the functional
+route-10 with eco-9      the routed layout with its repair round eco-9, built from synthesis on in
+                         a build from a clean checkout of commit f2de6cf (clock stage cts-6,
+                         global route grt-10, detailed route route-10), with eco-9 run by ``make
+                         eco`` on the sign-off parasitics of route-10. Its database
+                         ``build/flow/results/asap7/acu/eco/6_final.odb`` is the database of
+                         every run below (``runs/route-10.rst``)
+record-4                 the whole sign-off run on that database, with its own extraction, under
+                         ``--record``. Its figures are the sign-off figures on this page
+signoff-8                the sign-off run under ``--release`` on the same build
+views on eco-9           ``make views`` on that database, which writes the hand-off set, committed
+                         in ``views/`` at commit 9134de2
+clock-arrivals on eco-9  ``make clock-arrivals`` on that database and the SPEF of the views
+scan-sim on eco-9        ``make scan-sim`` on the final netlist of that database
+accept-7                 ``make accept`` on the views on eco-9
+session on record-4      OpenSTA sessions of one corner each on that database and the SPEF of
+                         record-4, with the kit's Liberty of the corner, the functional
                          constraints and the clock propagated
 =======================  =========================================================================
 
@@ -69,7 +65,7 @@ The pin order within each edge is set by ``flow/acu/pins.tcl`` and frozen with t
 views`` writes it from the final database into ``acu_pins.csv`` in the hand-off folder: every signal
 port with its direction, edge, layer, centre along the edge and pin shape, in order of rising y on the
 west and east edges and of rising x on the north and south edges. The tables below give that file as
-the views on eco-8 wrote it, with the buses folded into one row each. Positions are pin centres in um
+the views on eco-9 wrote it, with the buses folded into one row each. Positions are pin centres in um
 from the origin.
 
 =====  =====  ==================================================  ========  ===  =======  =======  =====
@@ -118,7 +114,7 @@ Supplies
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid runs the kit's M1 and M2 rails under M5, M6 and
 M7 straps, and the M7 straps are the block's supply pins. ``make views`` lists them in
-``acu_supplies.csv`` in the hand-off folder, as the views on eco-8 wrote it:
+``acu_supplies.csv`` in the hand-off folder, as the views on eco-9 wrote it:
 
 ====  =====  ========  ======  =========  =========  ===========  ==========  ================
 net   layer  runs      straps  width      pitch      first x      last x      y extent
@@ -137,7 +133,7 @@ block's grid stops at M7 and carries no ring, no M8 and no pad connection of its
 The specification limits the static drop to 3% per rail, counted from the supply to the cell, and the
 drops of the top and of the block add. The block takes 1% of it, from its M7 straps to the cell rails,
 and the top keeps 2% for everything from its supply down to the straps, V7 included. A share of 1% is
-about 1.9 times the drop measured in record-3 (0.52%), which leaves room for the fakerams' power, an
+about 2.8 times the drop measured in record-4 (0.36%), which leaves room for the fakerams' power, an
 estimate, and for workloads with more activity than the bench's. The block's drop is computed with every M7
 strap fed along its whole length, so the drop along a strap between two of the top's M8 crossings is
 not in the block's figure and counts in the top's 2%. The block's own sign-off still holds it to the
@@ -146,39 +142,36 @@ full 3%, as its locked limits give.
 ==========================  ==================================================  =========
 figure                      value                                               run
 ==========================  ==================================================  =========
-static drop on ``VDD``      0.48% (3.39 mV) at (68.958, 128.25) um              record-3
-static drop on ``VSS``      0.52% (3.65 mV) at (68.958, 127.98) um              record-3
-supply of the analysis      0.7 V, ideal at every M7 strap                      record-3
-power                       76.5 mW at TT on the bench workload, fakerams       record-3
+static drop on ``VDD``      0.36% (2.52 mV) at (163.026, 48.33) um              record-4
+static drop on ``VSS``      0.35% (2.46 mV) at (65.88, 123.12) um               record-4
+supply of the analysis      0.7 V, ideal at every M7 strap                      record-4
+power                       76.3 mW at TT on the bench workload, fakerams       record-4
                             counted at 4 mW (256x128) and 1.5 mW (256x32)
 ==========================  ==================================================  =========
 
-The worst drop of both rails lies at the trunk buffer ``clk_quarter_10`` (a BUFx24), at the east end of
-a row that stops at a fakeram's edge. The clock stage of release 1.2 placed that buffer 7.5 um further
-east than release 1.1 did (x = 68.1 um against 60.6 um), onto the row's last sites, and the local drop
-rose with it while the average drop on ``VDD`` fell from 0.34 mV to 0.30 mV with the power.
+The worst drop of ``VDD`` lies at the region buffer ``clk_region_11`` (a BUFx16f) among the lanes, and
+that of ``VSS`` at the trunk buffer ``clk_quarter_10`` (a BUFx24) beside the row buffers. Both are clock
+buffers of high drive, which switch on every edge.
 
 The power figure is that of the sign-off run, with the bench workload simulated on the final netlist.
 Each fakeram enters it twice: with its Liberty power, from the activity at its pins, and with the share
 that the specification assigns to it, which is added to each instance. The fakeram Liberty charges the
-clock pin on every edge whatever ``ce_in`` says, so in release 1.1, with every fakeram clocked on every
-edge, its Liberty power was a fixed clock charge. In release 1.2 a fakeram's clock pin toggles only in
-cycles with an access (see Clock_), and the power figure reads the workload's activity at the outputs
-of the fakerams' clock gates. The fakerams' Liberty power therefore follows the workload's accesses,
-and a workload that reads or writes the memories more often than the bench draws more. The activity
-comes from a simulation without cell delays, so glitch power is left out, and the drop and the power
-are estimates.
+clock pin on every edge whatever ``ce_in`` says. A fakeram's clock pin toggles only in cycles with an
+access (see Clock_), and the power figure reads the workload's activity at the outputs of the fakerams'
+clock gates. The fakerams' Liberty power therefore follows the workload's accesses, and a workload that
+reads or writes the memories more often than the bench draws more. The activity comes from a simulation
+without cell delays, so glitch power is left out, and the drop and the power are estimates.
 
 Clock
 -----
 
 ``clk`` enters in the middle of the south edge and runs through the block's own trunk to 6,901 flops
 and ten fakerams, as the specification describes in its section Clocking. The flops are reached through
-the register clock gates and their copies, and the tree builder's leaf buffers, BUFx6f since release
-1.2 (BUFx12 in release 1.1), drive their clock pins. Each fakeram is clocked by the clock gate in its
-memory wrapper (``u_macro_gate``, an ICGx4 beside the fakeram's clock pin), and the gates of each
-quarter of the core hang on a BUFx16f of their own from the root (``clk_fakerams_*``). The fakerams are
-clocked ahead of the flops on purpose, and further ahead than in release 1.1. The specification's
+the register clock gates and their copies, and the tree builder's leaf buffers (BUFx6f) drive their clock
+pins. Each fakeram is clocked by the clock gate in its memory wrapper (``u_macro_gate``, an ICGx4 beside
+the fakeram's clock pin). The ten gates lie in the northern half of the core, and those of each
+northern quarter hang on a BUFx16f of their own from the root (``clk_fakerams_00`` and
+``clk_fakerams_10``). The fakerams are clocked ahead of the flops on purpose. The specification's
 limits are an insertion delay of at most 350 ps and a flop skew of at most 80 ps, at SS and at FF.
 
 A fakeram's gate is enabled by the macro's access, ``(rd_en | wr_en) & ~freeze``, and by ``~scan_en``,
@@ -198,10 +191,10 @@ a gate is open.
 ======  =========  ====  =============  ===========  =========  =============
 corner  sinks      pins  earliest (ps)  latest (ps)  mean (ps)  run
 ======  =========  ====  =============  ===========  =========  =============
-SS      flops      6901  236.3          296.6        264.1      views on eco-8
-SS      fakerams   10    190.4          210.0        200.5      views on eco-8
-FF      flops      6901  162.6          206.7        182.1      views on eco-8
-FF      fakerams   10    131.2          148.3        140.9      views on eco-8
+SS      flops      6901  233.5          312.3        268.6      views on eco-9
+SS      fakerams   10    187.0          235.0        212.6      views on eco-9
+FF      flops      6901  162.6          226.6        184.5      views on eco-9
+FF      fakerams   10    130.1          170.7        151.4      views on eco-9
 ======  =========  ====  =============  ===========  =========  =============
 
 ``make clock-arrivals`` measures the same tree per flop, on the SPEF of the views and without derates,
@@ -214,14 +207,14 @@ distribution by trunk region, the fakeram clock pins apart and the latest and ea
 corner  earliest    insertion,        flop skew  fakerams,       latest flop (region)            run
         early (ps)  latest late (ps)  (ps)       late (ps)
 ======  ==========  ================  =========  ==============  ==============================  ==============
-SS      258.4       319.1             60.7       221.4 to 232.4  ``u_fetch.pick_lit[32]``        clock-arrivals
-                                                                 (``clk_region_7``)              on eco-8
-FF      171.0       215.2             44.2       145.8 to 156.8  ``u_fetch.pick_lit[15]``        clock-arrivals
-                                                                 (``clk_region_7``)              on eco-8
+SS      255.6       334.8             79.1       217.8 to 257.4  ``u_front.buffer_beat[44]``     clock-arrivals
+                                                                 (``clk_region_15``)             on eco-9
+FF      171.0       235.0             64.0       145.2 to 179.1  ``u_front.buffer_beat[44]``     clock-arrivals
+                                                                 (``clk_region_15``)             on eco-9
 ======  ==========  ================  =========  ==============  ==============================  ==============
 
-The earliest flops lie in ``clk_region_10`` at SS (``u_linebuf_1.hold_data[11]``) and in
-``clk_region_16`` at FF (``g_lane[1].u_lane.out_pixel[0]``), both from clock-arrivals on eco-8.
+The earliest flops lie in ``clk_region_24`` at SS (``u_front.grp_row[8]``) and in ``clk_region_18`` at
+FF (``u_repair.r3_repair[1]``), both from clock-arrivals on eco-9.
 
 To balance, the top clocks the registers that face the ACU's ports (the capture unit's, the DMA's and
 the ISP's) at the arrival of the top's clock at the ``clk`` pin plus the flops' mean from
@@ -270,9 +263,9 @@ budget. The flops on port paths lie within a window of the mean that the sign-of
 ======  =================  ==============  =========
 corner  mean arrival (ps)  port skew (ps)  run
 ======  =================  ==============  =========
-SS      286.9              16.8            record-3
-TT      225.3              13.9            record-3
-FF      190.9              12.8            record-3
+SS      291.3              33.9            record-4
+TT      228.6              34.9            record-4
+FF      193.2              35.4            record-4
 ======  =================  ==============  =========
 
 What the block leaves beyond the budgets is its own port slack, in ``func``:
@@ -280,33 +273,33 @@ What the block leaves beyond the budgets is its own port slack, in ``func``:
 ==================  ==========  ===================================================  ===================
 check               slack (ps)  worst path                                           run
 ==================  ==========  ===================================================  ===================
-input setup at SS   +20.7       ``s_dma_tdata[1]`` to ``u_strip.buffer_beat[132]``   record-3
-output setup at SS  +112.8      ``u_front.s_lit_tready`` to ``s_lit_tready``         record-3
-input hold at FF    +10.7       ``s_lit_tdata[13]`` to ``u_front.buffer_beat[63]``   session on record-3
-output hold at FF   +45.1       ``u_out.m_res_tdata[36]`` to ``m_res_tdata[36]``     record-3
+input setup at SS   +35.8       ``m_res_tready`` to ``u_out.entry_data[101]``        record-4
+output setup at SS  +83.3       ``u_front.s_lit_tready`` to ``s_lit_tready``         record-4
+input hold at FF    +11.2       ``s_lit_tdata[34]`` to ``u_front.buffer_beat[134]``  session on record-4
+output hold at FF   +40.2       ``u_repair.divide_state[371]`` to ``scan_out[4]``    record-4
 ==================  ==========  ===================================================  ===================
 
 The block's port timing was signed off with a BUFx4 driving every input and 10 fF on every output. Every
 signal port but ``clk`` meets a port buffer near its pin (a BUFx4, in its SLVT flavour at ``m_res_tready``
 and ``s_dma_tvalid``, and a BUFx12f at ``scan_en``). The table gives the largest distance from a pin's
-centre to the centre of its buffer on each edge (in x plus y), read from the database of route-9 with
-eco-8. The DMA pins lie over the fakeram ``u_rowbuf_1``, and their buffers stand in the channel beside
-it. The buffers of the seven DMA nets whose wire detours over the fakeram (``s_dma_tdata[11]``,
-``[40]``, ``[53]``, ``[100]``, ``[112]``, ``[115]`` and ``[117]``) stand where that wire leaves the
-fakeram's shadow instead, 19.5 to 33.8 um from their pins.
+centre to the centre of its buffer on each edge (in x plus y), read from the database of route-10 with
+eco-9. The DMA pins lie over the fakeram ``u_rowbuf_1``, and their buffers stand in the channel beside
+it. The buffers of the six DMA nets whose routed wire ran a detour over the fakeram (``s_dma_tdata[0]``,
+``[30]``, ``[62]``, ``[101]``, ``[104]`` and ``[115]``) stand instead where that wire leaves the
+fakeram's shadow, 20.2 to 31.2 um from their pins.
 
-=================================  =====================  ======================  ==================
+=================================  =====================  ======================  ===================
 ports                              largest distance (um)  at                      run
-=================================  =====================  ======================  ==================
-west edge                          4.7                    ``s_lit_tready``        route-9 with eco-8
-east edge                          4.6                    ``m_res_tdata[19]``     route-9 with eco-8
-south edge                         3.5                    ``scan_out[3]``         route-9 with eco-8
-north edge, in the channel         24.1                   ``s_dma_tdata[1]``      route-9 with eco-8
-north edge, detoured nets          33.8                   ``s_dma_tdata[11]``     route-9 with eco-8
-=================================  =====================  ======================  ==================
+=================================  =====================  ======================  ===================
+west edge                          4.8                    ``s_lit_tdata[39]``     route-10 with eco-9
+east edge                          5.4                    ``m_res_tdata[46]``     route-10 with eco-9
+south edge                         3.7                    ``scan_in[0]``          route-10 with eco-9
+north edge, in the channel         23.0                   ``s_dma_tdata[1]``      route-10 with eco-9
+north edge, detoured nets          31.2                   ``s_dma_tdata[0]``      route-10 with eco-9
+=================================  =====================  ======================  ===================
 
 The timing models are written at the slew that this BUFx4 gives at each input pin with the pin's wire
-in the block (11.0 to 31.9 ps at SS and 6.0 to 16.3 ps at FF on the views on eco-8), so their input
+in the block (11.0 to 25.2 ps at SS and 6.0 to 13.0 ps at FF on the views on eco-9), so their input
 constraints hold for a BUFx4 at the pin. A stronger or weaker driver, or another load, changes the port
 paths, and the models cover it only partly (see `What the views leave out`_).
 
@@ -314,28 +307,28 @@ Hold margin
 -----------
 
 Hold at FF is the block's thinnest margin. At FF the worst hold path ends at a data input of the
-fakeram ``u_rowbuf_3`` and is timed in ``func`` only, because the fakerams have no clock in ``shift``. The
-repair round eco-8 left every hold endpoint above its hold margin of 10 ps on its own estimate
-(``runs/power-3.rst``), and sign-off reads this one 0.2 ps below it. The worst path between two flops
-ends on a scan input, which is timed in ``func`` as well as in ``shift``. At SS and TT the worst hold
-paths start at lit inputs, and at FF the worst path from an input port lies only 0.95 ps above the
-block's worst. The top must therefore hold ``s_lit_*`` until the block's mean clock arrival with margins
-of its own, because the block adds only the slack in the fourth row below.
+fakeram ``u_vecstore`` and is timed in ``func`` only, because the fakerams have no clock in ``shift``. The
+repair round eco-9 left every hold endpoint above its hold margin of 10 ps on its own estimate, and
+sign-off reads this one at +10.03 ps. The worst path between two flops ends on a scan input, which is
+timed in ``func`` as well as in ``shift``. At SS and TT the worst hold paths start at lit inputs, and at FF
+the worst path from an input port lies only 1.2 ps above the block's worst. The top must therefore hold
+``s_lit_*`` until the block's mean clock arrival with margins of its own, because the block adds only
+the slack in the fourth row below.
 
 =======================================  =============  ========================================  ===================
 figure                                   slack (ps)     path                                      run
 =======================================  =============  ========================================  ===================
-worst hold, both modes, at SS / TT       +33.0 / +18.8  at both ``s_lit_tdata[1]`` to             record-3
-                                                        ``u_front.buffer_beat[151]``
-worst hold, both modes, at FF            +9.8           ``u_strip.rb_wr_data[40]`` to             record-3
-                                                        ``u_rowbuf_3.u_macro/wd_in[40]``
+worst hold, both modes, at SS / TT       +21.2 / +13.5  at both ``s_lit_tdata[28]`` to            record-4
+                                                        ``u_front.buffer_beat[178]``
+worst hold, both modes, at FF            +10.0          ``u_strip.vs_wr_data[9]`` to              record-4
+                                                        ``u_vecstore.u_macro/wd_in[9]``
                                                         (in ``func``)
-worst hold between two flops at FF       +10.2          ``u_repair.divide_state[240]`` to         session on record-3
-                                                        ``g_lane[0].u_lane.p3_interp_low[18]``
+worst hold between two flops at FF       +10.2          ``u_repair.divide_state[408]`` to         session on record-4
+                                                        ``u_rowbuf_4.hold_data[6]``
                                                         (scan input)
-worst hold from an input port at FF      +10.7          ``s_lit_tdata[13]`` to                    session on record-3
-                                                        ``u_front.buffer_beat[63]``
-worst hold into a fakeram at FF          +9.8           the path of the second row                record-3
+worst hold from an input port at FF      +11.2          ``s_lit_tdata[34]`` to                    session on record-4
+                                                        ``u_front.buffer_beat[134]``
+worst hold into a fakeram at FF          +10.0          the path of the second row                record-4
 =======================================  =============  ========================================  ===================
 
 Flat timing at the top can read the block's hold a few ps worse than the block's own sign-off, since
@@ -374,14 +367,14 @@ gives its input inverted at ``scan_out``.
 =====  ==============  ===============  =====  ============  =================
 chain  from            to               flops  end to end    run
 =====  ==============  ===============  =====  ============  =================
-0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-8
-1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-8
-2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-8
-3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-8
-4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-8
-5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-8
-6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-8
-7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-8
+0      ``scan_in[0]``  ``scan_out[0]``  862    not inverted  scan-sim on eco-9
+1      ``scan_in[1]``  ``scan_out[1]``  862    not inverted  scan-sim on eco-9
+2      ``scan_in[2]``  ``scan_out[2]``  863    inverted      scan-sim on eco-9
+3      ``scan_in[3]``  ``scan_out[3]``  862    not inverted  scan-sim on eco-9
+4      ``scan_in[4]``  ``scan_out[4]``  862    not inverted  scan-sim on eco-9
+5      ``scan_in[5]``  ``scan_out[5]``  863    inverted      scan-sim on eco-9
+6      ``scan_in[6]``  ``scan_out[6]``  862    not inverted  scan-sim on eco-9
+7      ``scan_in[7]``  ``scan_out[7]``  863    inverted      scan-sim on eco-9
 =====  ==============  ===============  =====  ============  =================
 
 The scan shift simulation shifted every chain of the final netlist, with ``rst_n`` held high, and
@@ -509,29 +502,27 @@ The timing step gives every stream bit a stand-in flop for the capture unit, the
 ideally at the flops' mean arrival from ``insertion.txt``. Every input stand-in drives its pin through a
 BUFx4 placed at the pin, the driving cell of the constraints. The models are read with ``read_liberty
 -max`` and ``read_liberty -min`` as above, and neither view carries a derate. Run on the views on
-eco-8, every step passed, and all 1,012 boundary checks lay within the bound. Every port but the DMA
-inputs agrees within 0.45 ps, and every DMA input within 2.16 ps. The table gives the ports that differ by
-more than 1.6 ps, from ``boundary.csv`` in ``build/accept``:
+eco-9, every step passed, and all 1,012 boundary checks lay within the bound. Every port but the DMA
+inputs agrees within 0.46 ps, and every DMA input within 1.71 ps. The table gives the ports that differ by
+more than 1.5 ps, from ``boundary.csv`` in ``build/accept``:
 
 ======================  ======  ==========================  =========================  ========
 port                    corner  setup, model - flat (ps)    hold, model - flat (ps)    run
 ======================  ======  ==========================  =========================  ========
-``s_dma_tdata[0]``      SS      -2.06                       +2.16                      accept-6
-``s_dma_tdata[3]``      SS      -1.80                       +1.91                      accept-6
-``s_dma_tdata[37]``     SS      -1.55                       +1.66                      accept-6
-``s_dma_tdata[42]``     SS      -1.56                       +1.66                      accept-6
-``s_dma_tdata[11]``     SS      -1.50                       +1.65                      accept-6
-``s_dma_tdata[29]``     SS      -1.45                       +1.61                      accept-6
-``s_dma_tdata[0]``      FF      -1.64                       +1.26                      accept-6
+``s_dma_tdata[22]``     SS      -1.60                       +1.71                      accept-7
+``s_dma_tdata[3]``      SS      -1.48                       +1.59                      accept-7
+``s_dma_tdata[16]``     SS      -1.44                       +1.56                      accept-7
+``s_dma_tdata[8]``      SS      -1.44                       +1.55                      accept-7
+``s_dma_tdata[13]``     SS      -1.43                       +1.55                      accept-7
+``s_dma_tdata[31]``     SS      -1.41                       +1.51                      accept-7
 ======================  ======  ==========================  =========================  ========
 
 A Liberty input pin is one lumped capacitance, so the models give the top's BUFx4 a port net's wire as
 one load, while flat timing sees the wire's resistance behind the pin. The models' setup is therefore
-pessimistic at the DMA inputs and their hold optimistic by about the same amount, most on the longest
-DMA port net. That net is ``s_dma_tdata[0]``'s, and its pin lies over the fakeram ``u_rowbuf_1``. On
-route-9 with eco-8 its wire runs 36.9 um to the port buffer, which stands in the channel beside the
-fakeram, 23.3 um from the pin. The SPEF of the views on eco-8 gives the net 6.93 fF, and their SS model
-gives the pin 7.45 fF. accept-6 is recorded in ``runs/power-3.rst``.
+pessimistic at the DMA inputs and their hold optimistic by about the same amount. On route-10 with
+eco-9 the DMA port nets run 5.4 to 31.1 um from their pins to the port buffers (see `Port timing`_). At
+``s_dma_tdata[22]``, the port of the largest difference, the wire runs 19.1 um, the SPEF of the views
+on eco-9 gives the net 4.05 fF and their SS model gives the pin 4.57 fF.
 
 What the views leave out
 ------------------------
@@ -545,8 +536,8 @@ What the views leave out
 - Setup and hold constraints at the inputs are single values, written at the slew of a BUFx4 at each
   pin over the pin's wire in the block. Another driver, or a wire of the top ahead of the pin, gives
   another slew, which the models do not follow. A Liberty input pin has no wire model, so the top's
-  driver sees the block's wire as one capacitance. At ``s_dma_tdata[0]``, the longest DMA port net, the
-  models differ from flat timing by up to 2.2 ps (see Views_). The output arcs are tables of load alone,
+  driver sees the block's wire as one capacitance. At the DMA inputs the models differ from flat timing
+  by up to 1.7 ps (``s_dma_tdata[22]``, see Views_). The output arcs are tables of load alone,
   and the models give no capacitance or slew limit on any pin.
 - An early model differs from its late model in the output delay tables alone. Its output slews, input
   constraints and clock tree arcs are those of the late model. The pair was tried only with OpenSTA's
