@@ -74,6 +74,7 @@ route-10     f2de6cf   sign-off    -1.0       n/a        -4.0 (FF)       0      
 eco-9        f2de6cf   detail rt   +13.0      0          +10.0 (FF)      0         0       n/a          269 SLVT swaps, inverter copied, 69 hold
 record-4     9134de2   sign-off    +13.1      0          +10.0 (FF)      0         0       7,317        --record on eco-9: PASS, 31; signoff.csv
 accept-7     9134de2   views       n/a        n/a        n/a             n/a       n/a     n/a          1,012 of 1,012 boundary checks within 5 ps
+signoff-8    531025e   sign-off    +13.1      0          +10.0 (FF)      0         0       7,317        --release on eco-9's build: PASS, 32; 1.3
 ===========  ========  ==========  =========  =========  ==============  ========  ======  ===========  =========================================
 
 Slack from cts-2 on is the flow's own after its repair, with estimated or global-route parasitics, and
@@ -91,5 +92,6 @@ record-2), ``accept-5.rst``, ``crop32-3.rst`` (the crop runs of record-2),
 ``signoff-6.rst``, ``cts-4.rst`` (the fakeram gates and the leaf candidates of release 1.2, with
 cts-5), ``power-1.rst`` and ``power-2.rst`` (the two levers), ``power-3.rst`` (route-9, eco-8,
 record-3 and accept-6), ``crop32-4.rst`` (the crop runs of record-3), ``signoff-7.rst`` (the release run of 1.2),
-``tracker-1.rst`` (the tracker's rounding), ``route-10.rst`` (cts-6 to eco-9, record-4 and accept-7). Slack
+``tracker-1.rst`` (the tracker's rounding), ``route-10.rst`` (cts-6 to eco-9, record-4 and accept-7), ``crop32-5.rst`` (the crop runs of record-4),
+``signoff-8.rst`` (the release run of 1.3). Slack
 at the clock stage in cts-4 comes before the repair after global routing. Slack from route-4 on is the sign-off command's, on its own extraction.

@@ -9,47 +9,48 @@ must pass in 1 ms (2.3 Gpix/s).
 
 ![layout by unit](runs/layout_small.png)
 
-The layout above is route-9 with its repair round eco-8, the fakerams outlined and the standard cells
+The layout above is route-10 with its repair round eco-9, the fakerams outlined and the standard cells
 coloured by unit (`make picture`; the large picture is `runs/layout.png`). It is the layout of release
-1.2, which gates each fakeram's clock by its access and sizes the clock tree's leaf level for power:
-the whole sign-off run on it reads 76.5 mW on the bench workload, against 95.7 mW for release 1.1 and
-the goal of 80 mW. **Release 1.2 is commit b366ea0**: `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of it rebuilt this layout and its views exactly and gave SIGNOFF PASS with 32 checks and
-nothing pending (signoff-7, runs/signoff-7.rst). Release 1.1 was commit f50f7df (route-7 with eco-6,
-signoff-6), and release 1.0 was commit b265f50.
+1.3, whose offset tracker rounds its update half up as the requirements ask of every mean (tracker-1).
+Each fakeram's clock is gated by its access and the clock tree's leaf level is sized for power, as in
+release 1.2. **Release 1.3 is commit 531025e**: the flow from a clean checkout gave this layout, and the
+whole sign-off run on it under `--release`, with the committed views, gave SIGNOFF PASS with 32 checks
+and nothing pending (signoff-8, runs/signoff-8.rst). Release 1.2 was commit b366ea0 (route-9 with
+eco-8, signoff-7), release 1.1 commit f50f7df (route-7 with eco-6, signoff-6), and release 1.0 commit
+b265f50.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and its commit. Timing is the sign-off
 command's, on its own extraction, with setup judged at SS (0.63 V, 100 C) and hold at FF, in `func` and
 `shift`, with 30 ps and 10 ps of uncertainty and the SDC's 5% derates. Figures that rest on the
-fakerams' typical-only model are estimates. The layout is route-9 with eco-8, built from commit
-3e31ddb in the working build (runs/power-3.rst), and record-3 is the whole sign-off run on it under
-`--record`. The release run signoff-7 (commit b366ea0) rebuilt the same layout from a clean checkout,
-and all its figures equal record-3's. Release 1.1's figures are in runs/signoff-6.rst.
+fakerams' typical-only model are estimates. The layout is route-10 with eco-9, built from a clean
+checkout of commit f2de6cf (runs/route-10.rst). record-4 is the whole sign-off run on it under
+`--record`, and signoff-8 the run under `--release` on the same build. Release 1.2's figures are in
+runs/signoff-7.rst and runs/power-3.rst.
 
 | target | limit | measured | margin | run | state |
 |---|---|---|---|---|---|
-| clock | 1.0 GHz; setup at SS at least +10 ps, hold at FF at least +8 ps (release 1.2) | setup +10.2 ps at SS (+108.4 TT, +147.4 FF); hold +9.8 ps at FF (+33.0 SS, +18.8 TT); shift +631.4 ps and +10.2 ps | 0.2 ps setup, 1.8 ps hold | record-3, signoff-7 | met |
-| power | at most 80 mW on the bench workload at TT (goal of release 1.2) | release 1.2: 76.5 mW (record-3 and signoff-7, commit b366ea0); release 1.1: 95.7 mW (record-2 and signoff-6, commit f50f7df) | 3.5 mW | record-3, signoff-7 | met |
-| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | record-3 bench | met |
-| lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,464 cells after synthesis, 45,178 logic cells | | record-3 | met |
-| port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (286.9 ps at SS, port skew 16.8 ps of 50); slack and clocks pass | 33.2 ps port skew | record-3 | met |
-| clock insertion and skew | at most 350 ps and 80 ps per flop at SS and FF | 319.1 ps and 60.7 ps at SS, 215.2 ps and 44.2 ps at FF, on the extracted SPEF | 30.9 ps, 19.3 ps | clock-arrivals on eco-8 | met |
-| SLVT share | at most 25% of cells | 8.11% | 16.9 points | slvt-share on eco-8 | met |
-| frozen die | at most 39,237 um2, 249.264 x 157.41 um | 249.264 x 157.41 um; pins and pin order equal to release 1.1's (`views/acu_pins.csv` and `views/acu.lef` unchanged) and unchanged from placement (frozen check) | 0 | record-3 | met |
-| pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | | record-3 | met |
-| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 router violations; LVS clean | | eco-8, record-3 | met |
-| DRC | no violation beyond a stock block's classes | the flow's KLayout deck for the kit (80 of 400 windows): 0 violations; 46,005 markers in the 16 rule classes that stock blocks also break, counted as stock markers and not judged | | record-3 | met |
-| electrical | slew 0.32 ns, capacitance and fanout limits | 0 pins over; worst slew 0.276 ns at SS, 0.282 ns at FF | 38 ps | record-3 | met |
-| static IR drop | at most 3% per rail | 0.48% VDD (3.39 mV), 0.52% VSS (3.65 mV), fakerams at 4 and 1.5 mW of fixed share | 2.48 points | record-3 | met (estimate) |
-| scan | shift at 100 MHz, eight chains | eight chains shift through on the final netlist, and no fakeram clock pin has an edge in shift (`make scan-sim`) | | scan-sim on eco-8 | met |
+| clock | 1.0 GHz; setup at SS at least +10 ps, hold at FF at least +8 ps | setup +13.1 ps at SS (+114.9 TT, +150.4 FF); hold +10.0 ps at FF (+21.2 SS, +13.5 TT); shift +622.5 ps and +10.2 ps | 3.1 ps setup, 2.0 ps hold | record-4 | met |
+| power | at most 80 mW on the bench workload at TT | 76.3 mW (release 1.2: 76.5 mW, release 1.1: 95.7 mW) | 3.7 mW | record-4 | met |
+| throughput | at least 2.3 Gpix/s | 3.743 Gpix/s on the bench workload | 63% | record-4 bench | met |
+| lanes and cells | 3 to 4 lanes, about 47,000 cells | 4 lanes; 48,116 cells after synthesis, 44,844 logic cells | | record-4 | met |
+| port budgets | input 400 ps (lit), 550 ps (DMA, ready); output 450 ps (results), 550 ps (readys) | counted from the mean clock arrival (291.3 ps at SS); port skew 33.9, 34.9 and 35.4 ps of 50 at SS, TT and FF; slack and clocks pass | 14.6 ps port skew | record-4 | met |
+| clock insertion and skew | at most 350 ps and 80 ps per flop at SS and FF | 334.8 ps and 79.1 ps at SS, 235.0 ps and 64.0 ps at FF, on the extracted SPEF | 15.2 ps, 0.9 ps | clock-arrivals on eco-9 | met |
+| SLVT share | at most 25% of cells | 10.17% | 14.8 points | slvt-share on eco-9 | met |
+| frozen die | at most 39,237 um2, 249.264 x 157.41 um | 249.264 x 157.41 um; pins and pin order equal to release 1.1's (`views/acu_pins.csv` and `views/acu.lef` unchanged) and unchanged from placement (frozen check) | 0 | record-4 | met |
+| pin sides | lit west, results east, DMA north, clock and scan south | 272 of 272 on their side | | record-4 | met |
+| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 router violations; LVS clean | | eco-9, record-4 | met |
+| DRC | no violation beyond a stock block's classes | the flow's KLayout deck for the kit (80 of 400 windows): 0 violations; 46,180 markers in the 16 rule classes that stock blocks also break, counted as stock markers and not judged | | record-4 | met |
+| electrical | slew 0.32 ns, capacitance and fanout limits | 0 pins over; worst slew 0.290 ns at SS, 0.279 ns at FF | 30 ps | record-4 | met |
+| static IR drop | at most 3% per rail | 0.36% VDD (2.52 mV), 0.35% VSS (2.46 mV), fakerams at 4 and 1.5 mW of fixed share | 2.64 points | record-4 | met (estimate) |
+| scan | shift at 100 MHz, eight chains | eight chains shift through on the final netlist, and no fakeram clock pin has an edge in shift (`make scan-sim`) | | scan-sim on eco-9 | met |
 | four-state reset | no unknown control output after reset | passes (`make xcheck`, in CI) | | CI | met |
-| bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; mutants 93.3% and 95% in control (survivors 13, 16, 91) | | record-3 | met |
-| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-4.rst); 24 of 24 gatesim runs pass | | record-3 gatesim | met |
-| faults | each fault of the design caught | 18 of 18 (signoff-7; also faults-3 on the working build); record-3 had 16 of 18, see Status | | signoff-7 | met |
-| hand-off views | the top level accepts them | pins, outline, routing, supply joins and timing pass; all 1,012 boundary checks within 5 ps (largest 2.2 ps, `s_dma_tdata[0]`) | 2.8 ps | accept on eco-8 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` from a clean checkout of b366ea0, 32 checks, nothing pending, rebuilt 11 of 11 (record-3 had failed on two fault scripts alone) | | signoff-7 | met |
+| bench | self-checking, model-matched, 90% of lines and branches | 15 of 15 items; mutants 93.3% and 95% in control (survivors 13, 16, 91) | | record-4 | met |
+| gate-level crop run | 32-row crop under random back-pressure at up to 50% duty, on the netlist, no pixel lost or repeated | `test=crop32`, seeds 1 and 2: 15,362 lit and 7,801 DMA beats in, 15,364 result beats out, each equal to the model's, from three random starts and all ones (runs/crop32-5.rst); 24 of 24 gatesim runs pass | | record-4 gatesim | met |
+| faults | each fault of the design caught | 18 of 18 | | record-4 | met |
+| hand-off views | the top level accepts them | pins, outline, routing, supply joins and timing pass; all 1,012 boundary checks within 5 ps (largest 1.7 ps, `s_dma_tdata[22]` hold at SS) | 3.3 ps | accept-7 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` at commit 531025e on the build from a clean checkout of f2de6cf, 32 checks, nothing pending, rebuilt 11 of 11, record 17 of 17 | | signoff-8 | met |
 
 ## Building and testing
 
@@ -104,47 +105,36 @@ Verilator 5, Icarus Verilog, and Python 3.11 with pytest, which `.ci/run` instal
 
 ## Status
 
-RTL: the RTL was frozen at commit 75b9334. Release 1.2 changes it once, for the power report of release
-1.1 (commit 0ad030d): each memory wrapper clocks its fakeram through `acu_clock_gate`, enabled by the
-access and closed in shift, so an idle fakeram sees no clock edge. Review findings P1 to P5 on that
-change are in `doc/design_review.rst` with the run or test that covers each.
+RTL: the RTL was frozen at commit 75b9334 and has changed twice since. Release 1.2 gates each
+fakeram's clock in its memory wrapper through `acu_clock_gate`, enabled by the access and closed in
+shift, for the power report of release 1.1 (commit 0ad030d). Review findings P1 to P5 on that change
+are in `doc/design_review.rst` with the run or test that covers each. Release 1.3 rounds the offset
+tracker's update half up in `acu_lane`, in the reference model and in the interface document (commit
+f2de6cf, runs/tracker-1.rst). Before that change the bench failed on the locked workload at result beat
+73; after it the bench, coverage, mutants and the three-lane runs pass.
 
-The layout is route-9 with the repair round eco-8 (runs/power-3.rst). Two levers took the power from
-95.7 mW to 76.5 mW: the fakeram gates (16.4 mW, runs/power-1.rst) and BUFx6f leaf buffers in place of
-BUFx12 (2.6 mW, runs/power-2.rst). The clock stage's candidates are in runs/cts-4.rst, judged on
-insertion, skew, the fakerams' lead, the port registers, the freeze net, hold cells and a power
-estimate at the workload's gate duties (`make clock-power`). A first layout with BUFx3 leaves (route-8)
-put the flop skew at 76.8 ps of the 80 ps bar and moved the scan pins with its placement, so the south
-pins are now placed at release 1.1's positions, and each quarter's fakeram gates hang on a trunk
-buffer of their own. The repair round now copies a constant net's driver beside its loads (the fakeram
-gates' shared inverter of `scan_en`, 1.03 ns of slew on route-8), repairs slew at 10% margins instead
-of the global-route stage's 35%, and swaps cells to SLVT on paths under 20 ps.
-
-record-3, the whole sign-off run on that layout, passed 30 checks and failed only faults, on two
-faults whose scripts did not fit this build: `clock_late_branch` named `clk_region_34`, which a tree
-of 34 regions lacks, and `s3_turned_macro` planted the turned macro in the build it was given while its
-floorplan check read the default build. Both are fixed (the late-branch fault takes the region buffer
-with the most loads, and `make check-floorplan` reads `FLOW_WORK`), and `signoff run --only faults` on
-the same build then passed 18 of 18 (faults-3). `runs/signoff.csv` holds record-3's
-figures. `make checks` and `make accept` passed on eco-8.
-
-The release run signoff-7, `make signoff CORES=12 SIGNOFF_ARGS=--release` from a clean checkout of
-commit b366ea0 with an empty home folder, took 2 h 54 min and ended with exit status 0. It rebuilt
-route-9 and eco-8 line for line, and its views, GDS, netlists and SPEF are equal byte for byte to the
-committed views and the working build. The second sign-off run gave SIGNOFF PASS with 32 checks
-(faults 18 of 18, record 17 of 17), and `make checks` and `make accept` passed in the same run.
-Release 1.1 stays buildable from its commit f50f7df.
+The layout is route-10 with the repair round eco-9 (runs/route-10.rst), laid out from synthesis in a
+build from a clean checkout of commit f2de6cf with the flow of release 1.2 unchanged. The steps are
+those of `make signoff`, run one at a time so that the views could be committed (commit 9134de2) before
+the second sign-off run. record-4 is the whole sign-off run on eco-9 under `--record`, and it passed
+every check. `make checks` and `make accept` (accept-7) passed on eco-9. signoff-8 is the run under
+`--release` on the same build at the release commit 531025e, and it gave SIGNOFF PASS with 32
+checks (runs/signoff-8.rst).
 
 Open:
-- Setup at SS is +10.2 ps against the bar of +10 ps. The round's swaps stop at +10.28 ps on a lane
-  path (`u_front.ops_ratio[5]` to `g_lane[3].u_lane.p3_smallest_low[18]`).
-- Static IR drop rose from 0.36% to 0.48% on VDD (0.52% on VSS) although the power fell, while the
-  average drop fell. The worst point of both rails is the trunk buffer `clk_quarter_10` (BUFx24), which
-  the clock stage now places 7.5 um further east, on the last sites of a row that ends at a fakeram.
-  It is 2.5 points inside the bar, and the buffer was not moved.
-- In simulation the kit's fakeram keeps its word while its clock is stopped, so the bench no longer
-  depends on the wrappers' hold register. `make macro-hold-sim` runs the bench with a fakeram model
+- The flop skew at SS is 79.1 ps against the bar of 80 ps (release 1.2: 60.7 ps), with the latest
+  arrival at `u_front.buffer_beat[44]` (334.8 ps, region buffer `clk_region_15`). The same flop sets
+  the port skew, which rose to 33.9 to 35.4 ps of 50 (release 1.2: 12.8 to 16.8 ps). The cause was not
+  investigated in this pass.
+- Release 1.3 was not rebuilt from a clean checkout of its own commit in one `make signoff`. The
+  commits after f2de6cf change only the views, the records and the documents, which the flow does not
+  read, and the views of the run are byte-equal to those committed (rebuilt 11 of 11).
+- In simulation the kit's fakeram keeps its word while its clock is stopped, so the bench does not
+  depend on the wrappers' hold register. `make macro-hold-sim` runs the bench with a fakeram model
   that loses its word, and fault `r2_hold_bypassed` is caught only by it.
+
+`runs/eco-5.patch` is a repair-round probe that the layout does not use. It stays in `runs/`, outside
+the build and CI, and applies at commit 5a0ae95.
 
 The block is flat, so the flat timing across a hierarchy that the requirements ask of hierarchical
 designs does not apply. The project's own checks are `make scan-sim`, `make xcheck`, `make macro-hold-sim`,
